@@ -11,13 +11,15 @@ export NUM_CORES
 -include formal/formal.mk
 -include scripts/checks.mk
 
-.PHONY: help ci signoff-ci signoff-early formal unit
+.PHONY: help ci signoff-ci signoff-early signoff formal unit
 
 help:
 	@echo "make ci        lock, design, bench and mutants; flow through global placement; early sign-off; floorplan check"
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make unit      unit testbenches (outside CI)"
-	@echo "make place, make cts, make groute, make ir-cts   flow stages after synthesis"
+	@echo "make place, make cts, make groute, make route, make gds   flow stages after synthesis"
+	@echo "make signoff   the whole flow to GDS, the whole sign-off run and the own checks (hours)"
+	@echo "make handoff   GDS, netlist, constraints, SPEF, Liberty and LEF under build/handoff"
 
 signoff-ci:
 	signoff run signoff/ssb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
@@ -37,3 +39,15 @@ unit:
 	exit $$status
 
 ci: signoff-ci xcheck-selftest formal ci-place signoff-early floorplan-check floorplan-check-case
+
+# the whole sign-off run on the routed block, then the own checks. every check
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = build/signoff/ssb
+signoff: $(FLOW_RESULTS)/6_final.gds
+	@status=0; \
+	signoff run signoff/ssb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in scan-check xcheck floorplan-check gds-check clock-check; do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -10,6 +10,7 @@ KIT_PLATFORM = /opt/orfs/flow/platforms/asap7
 ORFS_HOME = /opt/orfs/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/ssb/base
 NUM_CORES = 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # the platform's own list is replaced here, because it is set with '=' in its
 # config.mk. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
@@ -22,14 +23,20 @@ ORFS_MAKE = $(MAKE) -f $(ORFS_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# the routing stages run on more threads. results repeat exactly only at the
+# same thread count, so both counts are fixed here.
+ROUTE_CORES = 8
+
 OPENROAD_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_COPY=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 OPENROAD_RUN = cd $(PROJECT_ROOT) && $(OPENROAD_ENV) $(OPENROAD)
 
-# one openroad session a stage, with its own log
+# one openroad session a stage, with its own log, on NUM_CORES threads or on
+# the count given as the third argument
 define run_stage
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	$(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
+	cd $(PROJECT_ROOT) && $(OPENROAD_ENV) openroad -no_init -no_splash -threads $(or $(3),$(NUM_CORES)) -exit \
+		flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
 .PHONY: platform synth floorplan place cts ci-place ir ir-cts picture floorplan-check floorplan-check-case flow-clean
@@ -128,7 +135,7 @@ floorplan-check-case: $(FLOW_RESULTS)/ci_legal.odb
 	@if cd $(PROJECT_ROOT) && CHECK_DATABASE=$(FLOW_RESULTS)/floorplan_bad.odb $(OPENROAD) scripts/checks/floorplan_check.tcl \
 		> $(FLOW_LOGS)/floorplan_bad_check.log 2>&1; then \
 		echo "FAIL: the floorplan check passed a spoiled database"; exit 1; fi
-	@for rule in macro_orientation pin_sides scan_chains; do \
+	@for rule in macro_orientation pin_sides scan_chains slvt_share; do \
 		grep "^FAIL $$rule" $(FLOW_LOGS)/floorplan_bad_check.log || { echo "FAIL: $$rule not caught"; exit 1; }; done
 	@echo "the floorplan check fails on the spoiled database, as it must"
 
@@ -142,3 +149,59 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_2_cts.odb $(PROJECT_ROOT)/flow/gl
 
 .PHONY: groute
 groute: $(FLOW_RESULTS)/5_1_grt.odb
+
+# timing repair on the global routes
+$(FLOW_RESULTS)/5_2_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/groute_repair.tcl $(STAGE_COMMON)
+	$(call run_stage,groute_repair,5_2_repair,$(ROUTE_CORES))
+
+# detailed route
+$(FLOW_RESULTS)/5_3_route.odb: $(FLOW_RESULTS)/5_2_repair.odb $(PROJECT_ROOT)/flow/detail_route.tcl $(STAGE_COMMON)
+	$(call run_stage,detail_route,5_3_route,$(ROUTE_CORES))
+	grep "Number of violations\|DRC violations" $(FLOW_LOGS)/5_3_route.log | tail -n 1
+
+# timing repair on the routed database with extracted parasitics
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(STAGE_COMMON)
+	$(call run_stage,eco,5_4_eco,$(ROUTE_CORES))
+
+# fill and the final database, DEF and netlists
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(PROJECT_ROOT)/flow/final.tcl $(STAGE_COMMON)
+	$(call run_stage,final,6_final,$(ROUTE_CORES))
+
+# GDS with the platform copy's layer set, so no M8, M9, V7 or V8 can be drawn.
+# the layer file finds its LEFs relative to the DEF's folder, so it is written
+# beside the DEF. the memories have no layout and stay empty cells.
+KLAYOUT_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach name,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64,$(PLATFORM_COPY)/lef/$(name).lef)
+CELL_GDS = $(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON_EXE) $(ORFS_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+		--output $(FLOW_RESULTS)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_RESULTS)
+	cd $(FLOW_RESULTS) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ssb -rd in_def=6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+		-rd layer_map="" -r $(ORFS_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
+		|| { tail -n 40 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	@if grep "ERROR" $(FLOW_LOGS)/6_gds.log; then exit 1; fi
+
+.PHONY: route final gds
+route: $(FLOW_RESULTS)/5_3_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# hand-off views: GDS, netlist, constraints, and for each corner the SPEF and
+# a Liberty timing view, each corner in a session of its own so that no view
+# takes another corner's delays
+HANDOFF_DIR = $(PROJECT_ROOT)/build/handoff
+.PHONY: handoff
+handoff: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	for corner in slow typical fast; do \
+	  cd $(PROJECT_ROOT) && HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD_ENV) $(OPENROAD) flow/handoff.tcl \
+	    > $(FLOW_LOGS)/handoff_$$corner.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/ssb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/ssb.v
+	cp $(PROJECT_ROOT)/constraints/ssb_common.sdc $(PROJECT_ROOT)/constraints/ssb_func.sdc \
+	  $(PROJECT_ROOT)/constraints/ssb_shift.sdc $(PROJECT_ROOT)/scripts/platform/make_platform.tcl $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)

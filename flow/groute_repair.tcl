@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage 5_1_grt.odb
+
+# the global-route stage's layer adjustments, which the database does not keep
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+estimate_parasitics -global_routing
+
+# slew, capacitance and fanout on the routed lengths
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $results/5_2_congestion_design.rpt
+
+# setup at the slow corner, hold at both
+# setup keeps a small margin, because the cells that detailed routing moves
+# off their global routes come back a few picoseconds slower. hold keeps the
+# margin of the clock-tree stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+global_route -end_incremental -allow_congestion -congestion_report_file $results/5_2_congestion_timing.rpt
+check_placement -verbose
+
+# the incremental router has no congestion passes of its own, and the hold
+# buffers at the memories' pin edges overflowed it, so the whole design is
+# routed again with the settings of the global-route stage
+global_route -congestion_iterations 30 -congestion_report_file $results/5_2_congestion.rpt -verbose
+save_stage 5_2_repair.odb
+
+estimate_parasitics -global_routing
+source flow/report.tcl
+source flow/clock_report.tcl
