@@ -1,6 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: xcheck xcheck-selftest scan-check scan-selftest
+.PHONY: xcheck xcheck-selftest scan-check scan-selftest gds-check gds-check-case clock-check clock-check-case
 
 # four-state simulation of the rtl
 XCHECK_DIR ?= $(CHECKS_ROOT)/build/xcheck
@@ -90,3 +90,61 @@ scan-selftest:
 	  fi; \
 	done; \
 	exit $$status
+
+OWN_CHECKS_DIR ?= $(CHECKS_ROOT)/build/ownchecks
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# layers of the streamed layout
+GDS_FILE ?= $(CHECKS_ROOT)/build/flow/results/6_final.gds
+GDS_CHECK = $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/checks/gds_layers.py
+GDS_CASE_INPUT = $(CHECKS_ROOT)/build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+gds-check: $(GDS_FILE)
+	$(GDS_CHECK) $(GDS_FILE)
+
+# the kit's cell library must pass, and a copy with one M8 rectangle must fail
+gds-check-case: $(GDS_CASE_INPUT)
+	@mkdir -p $(OWN_CHECKS_DIR)/gds
+	@status=0; \
+	if $(GDS_CHECK) $(GDS_CASE_INPUT) > $(OWN_CHECKS_DIR)/gds/case_library.log; then \
+	  echo "cell library: passes ($$(grep stack_used $(OWN_CHECKS_DIR)/gds/case_library.log))"; \
+	else \
+	  echo "cell library: fails ($$(grep -m 1 FAIL $(OWN_CHECKS_DIR)/gds/case_library.log)), so the case below proves nothing"; status=1; \
+	fi; \
+	$(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/gds/add_m8.py $(GDS_CASE_INPUT) $(OWN_CHECKS_DIR)/gds/case_m8.gds INVx1_ASAP7_75t_L || exit 1; \
+	if $(GDS_CHECK) $(OWN_CHECKS_DIR)/gds/case_m8.gds > $(OWN_CHECKS_DIR)/gds/case_m8.log; then \
+	  echo "case_m8.gds: the check passed an M8 shape"; status=1; \
+	elif grep -q "^FAIL no_M8: 1 shapes" $(OWN_CHECKS_DIR)/gds/case_m8.log; then \
+	  echo "case_m8.gds: fails as expected ($$(grep '^FAIL' $(OWN_CHECKS_DIR)/gds/case_m8.log))"; \
+	else \
+	  echo "case_m8.gds: fails, but not on M8 ($$(grep -m 1 FAIL $(OWN_CHECKS_DIR)/gds/case_m8.log))"; status=1; \
+	fi; \
+	exit $$status
+
+# clock tree figures at the slow, typical and fast corners, on the SPEF files
+# of a sign-off run (or CLOCK_SPEF_DIR=build/handoff) or, with
+# CLOCK_PARASITICS=estimate, on placement estimates. load.tcl writes its
+# renamed memory libraries under FLOW_RESULTS, so that points at a scratch
+# folder here.
+CLOCK_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/6_final.odb
+CLOCK_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/ssb/parasitics
+CLOCK_PARASITICS ?= $(CLOCK_SPEF_DIR)
+clock_run = cd $(CHECKS_ROOT) && FLOW_RESULTS=$(OWN_CHECKS_DIR)/clock PLATFORM_COPY=$(CHECKS_ROOT)/build/platform/asap7 \
+	CLOCK_DATABASE=$(abspath $(1)) CLOCK_PARASITICS=$(2) openroad -no_init -no_splash -threads 4 -exit scripts/checks/clock_check.tcl
+
+clock-check: $(CLOCK_DATABASE)
+	@mkdir -p $(OWN_CHECKS_DIR)/clock
+	@$(call clock_run,$(CLOCK_DATABASE),$(CLOCK_PARASITICS)) > $(OWN_CHECKS_DIR)/clock/clock_check.log 2>&1; status=$$?; \
+	grep "^pass\|^FAIL\|^figure\|^clock check\|^Error" $(OWN_CHECKS_DIR)/clock/clock_check.log; exit $$status
+
+# the placed database has no tree, so the check must stop on both clocks
+CLOCK_CASE_DATABASE = $(CHECKS_ROOT)/build/flow/results/3_4_place.odb
+clock-check-case: $(CLOCK_CASE_DATABASE)
+	@mkdir -p $(OWN_CHECKS_DIR)/clock
+	@if $(call clock_run,$(CLOCK_CASE_DATABASE),estimate) > $(OWN_CHECKS_DIR)/clock/case_no_tree.log 2>&1; then \
+	  echo "3_4_place.odb: the check measured a database without a clock tree"; exit 1; \
+	fi
+	@for clock in core_clk usb_clk; do \
+	  grep "^FAIL tree_$$clock: .*so there is no tree" $(OWN_CHECKS_DIR)/clock/case_no_tree.log || { echo "3_4_place.odb: $$clock not caught"; exit 1; }; \
+	done
+	@echo "3_4_place.odb: fails as expected"

@@ -1,6 +1,6 @@
 # usage: CHECK_DATABASE=placed.odb openroad -exit scripts/checks/floorplan_check.tcl
-# holds a placed database to the floorplan and scan plan. prints one line a
-# rule and exits 1 if any rule fails or cannot be judged.
+# holds a placed or routed database to the floorplan and scan plan. prints
+# one line a rule and exits 1 if any rule fails or cannot be judged.
 
 set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : ""}]
 if {$database eq "" || ![file exists $database]} {
@@ -48,19 +48,34 @@ foreach row [$block getRows] {
 judge notch_rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows enter the notch"
 
 # utilization over the L
-# cells and macros over the area of the L, not of the bounding box.
+# cells and macros over the area of the L, not of the bounding box. filler and
+# decap cells take every free site once the design is routed, so they are
+# left out.
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
+set fill_count 0
 set cells_in_notch 0
+set slvt_count 0
+set logic_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set filler [regexp {^(FILLER|DECAP)} $master_name]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  } elseif {$filler} {
+    incr fill_count
   } else {
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$master isBlock] && !$filler && ![string match TAPCELL* $master_name]} {
+    incr logic_count
+    if {[string match *_SL $master_name]} {
+      incr slvt_count
+    }
   }
   if {[$inst isPlaced]} {
     set box [$inst getBBox]
@@ -71,9 +86,17 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 judge utilization [expr {$utilization <= $max_utilization}] \
-  [format "%.1f%% of the L (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), at most %.0f%%" \
-    $utilization $cell_area $macro_area $l_area $max_utilization]
+  [format "%.1f%% of the L (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), at most %.0f%%, %d filler and decap cells left out" \
+    $utilization $cell_area $macro_area $l_area $max_utilization $fill_count]
 judge notch_cells [expr {$cells_in_notch == 0}] "$cells_in_notch instances in the notch"
+
+# threshold mix
+# the share counts standard cells only, without fill, decap and tap cells.
+set max_slvt_share 28.0
+set slvt_share [expr {$logic_count ? 100.0 * $slvt_count / $logic_count : 100.0}]
+judge slvt_share [expr {$logic_count > 0 && $slvt_share <= $max_slvt_share}] \
+  [format "%.1f%% SLVT (%d of %d standard cells, fill, decap and taps left out), at most %.0f%%" \
+    $slvt_share $slvt_count $logic_count $max_slvt_share]
 
 # macros: count, halos, strip and notch clearance
 # six to eight bank pairs, each two buffer macros, plus two tables and two

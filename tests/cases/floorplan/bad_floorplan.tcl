@@ -1,6 +1,7 @@
-# spoils a good placed database in three ways that the floorplan check must
+# spoils a good placed database in four ways that the floorplan check must
 # catch: a north bank macro turned back to R0, a usb_in pin moved to the west
-# edge, and scan chain 3 cut after its first flop.
+# edge, scan chain 3 cut after its first flop, and LVT cells swapped to their
+# SLVT twins until two in five standard cells are SLVT.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
@@ -30,5 +31,31 @@ foreach iterm [$net getITerms] {
     $iterm disconnect
   }
 }
+
+# threshold mix
+set cells {}
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  lappend cells $inst
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set wanted [expr {int(0.4 * [llength $cells])}]
+foreach inst $cells {
+  if {$slvt >= $wanted} {
+    break
+  }
+  set name [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
+  if {[string match *_L $name] && $twin ne "NULL" && [$inst swapMaster $twin]} {
+    incr slvt
+  }
+}
+puts "slvt cells: $slvt of [llength $cells]"
 
 write_db $::env(CASE_OUTPUT)
