@@ -16,6 +16,43 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# V6 cut spacing
+# pdngen builds the M1 to M7 stacks with 8 V6 cuts 34 nm apart, and the kit's
+# deck wants 45 nm (V6.S.1-2-3, 50,906 markers at the first sign-off run).
+# each such via keeps its span and metal, with fewer cuts 48 nm apart.
+proc widen_cut_spacing {cut_layer min_spacing} {
+  set widened 0
+  foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+      continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] ne $cut_layer} {
+      continue
+    }
+    foreach axis {X Y} count_getter {getNumCutCols getNumCutRows} count_setter {setNumCutCols setNumCutRows} {
+      set cut [$params get${axis}CutSize]
+      set spacing [$params get${axis}CutSpacing]
+      set count [$params $count_getter]
+      if {$count < 2 || $spacing >= $min_spacing} {
+        continue
+      }
+      set span [expr {$count * $cut + ($count - 1) * $spacing}]
+      set new_count [expr {($span + $min_spacing) / ($cut + $min_spacing)}]
+      set grow [expr {($span - $new_count * $cut - ($new_count - 1) * $min_spacing) / 2}]
+      $params $count_setter $new_count
+      $params set${axis}CutSpacing $min_spacing
+      $params set${axis}BottomEnclosure [expr {[$params get${axis}BottomEnclosure] + $grow}]
+      $params set${axis}TopEnclosure [expr {[$params get${axis}TopEnclosure] + $grow}]
+      $via setViaParams $params
+      puts "[$via getName]: $count cuts $spacing nm apart, now $new_count cuts $min_spacing nm apart"
+      incr widened
+    }
+  }
+  return $widened
+}
+widen_cut_spacing V6 48
+
 save_stage 6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v

@@ -162,6 +162,7 @@ $(FLOW_RESULTS)/5_3_route.odb: $(FLOW_RESULTS)/5_2_repair.odb $(PROJECT_ROOT)/fl
 # timing repair on the routed database with extracted parasitics
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(STAGE_COMMON)
 	$(call run_stage,eco,5_4_eco,$(ROUTE_CORES))
+	grep "^figure" $(FLOW_LOGS)/5_4_eco.log
 
 # fill and the final database, DEF and netlists
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(PROJECT_ROOT)/flow/final.tcl $(STAGE_COMMON)

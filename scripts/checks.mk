@@ -1,6 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: xcheck xcheck-selftest scan-check scan-selftest gds-check gds-check-case clock-check clock-check-case
+.PHONY: xcheck xcheck-selftest scan-check scan-selftest gds-check gds-check-case clock-check clock-check-case ir-split ir-split-case
 
 # four-state simulation of the rtl
 XCHECK_DIR ?= $(CHECKS_ROOT)/build/xcheck
@@ -148,3 +148,23 @@ clock-check-case: $(CLOCK_CASE_DATABASE)
 	  grep "^FAIL tree_$$clock: .*so there is no tree" $(OWN_CHECKS_DIR)/clock/case_no_tree.log || { echo "3_4_place.odb: $$clock not caught"; exit 1; }; \
 	done
 	@echo "3_4_place.odb: fails as expected"
+
+# split of sign-off's static drop between the mesh and the rails, read from
+# the voltage files of its ir check
+IR_FOLDER ?= $(CHECKS_ROOT)/build/signoff/ssb/ir
+IR_SPLIT = python3 $(CHECKS_ROOT)/scripts/checks/ir_split.py
+
+ir-split:
+	$(IR_SPLIT) $(IR_FOLDER)
+
+# a voltage file with a line that can't be read must fail
+ir-split-case:
+	@mkdir -p $(OWN_CHECKS_DIR)/ir
+	@cp $(CHECKS_ROOT)/tests/cases/ir/VDD.voltage.csv $(CHECKS_ROOT)/tests/cases/ir/VSS.voltage.csv $(OWN_CHECKS_DIR)/ir/
+	@if $(IR_SPLIT) $(OWN_CHECKS_DIR)/ir > $(OWN_CHECKS_DIR)/ir/case_good.log; then \
+	  echo "good voltage files: pass ($$(head -n 1 $(OWN_CHECKS_DIR)/ir/case_good.log))"; \
+	else echo "good voltage files: fail"; exit 1; fi
+	@sed -i '3s/,0\.[0-9]*$$/,unknown/' $(OWN_CHECKS_DIR)/ir/VSS.voltage.csv
+	@if $(IR_SPLIT) $(OWN_CHECKS_DIR)/ir > $(OWN_CHECKS_DIR)/ir/case_bad.log; then \
+	  echo "the split read a voltage file with an unreadable line"; exit 1; fi
+	@grep "^FAIL ir_split: .*line 3 can't be read" $(OWN_CHECKS_DIR)/ir/case_bad.log
