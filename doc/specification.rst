@@ -562,7 +562,7 @@ Clock trees
 
 Each clock is one tree from its pin at the inner corner, built with ``BUFx12f_ASAP7_75t_L`` at the root and at every level. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), the layer that the trunks take, instead of the platform's mean over all layers. The ``usb_clk`` tree stays small because its domain lies at the inner corner next to the USB pins. Clock gates are part of the trees.
 
-The memories' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own, clocked well before the flops around them, and every memory input would then need hold buffers. Afterwards each memory gets a ``BUFx12f`` leaf buffer of its own beside its clock pins, fed from the net that feeds the nearest register leaf of the same clock, so that the memory is clocked at the depth of that leaf's flops. Joining the memories to the nearest register leaf net instead made them the latest sinks of the block (406 ps at the slow corner, against 246 ps for the earliest register, run 013).
+The memories' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own, clocked well before the flops around them, and every memory input would then need hold buffers. Afterwards each memory gets a ``BUFx4f`` leaf buffer of its own beside its clock pins, fed from the net that feeds the nearest register leaf of the same clock, so that the memory is clocked at the depth of that leaf's flops. Joining the memories to the nearest register leaf net instead made them the latest sinks of the block (406 ps at the slow corner, against 246 ps for the earliest register, run 013).
 
 Chains stitched by location before the tree joined flops on different leaves on nearly every link, and these links made most of the hold misses after the tree. After the tree the chains are therefore stitched again in tree order, leaf by leaf along a serpentine of the leaf buffers and along a serpentine of the flops within a leaf, and the chain buffers of the old links are removed. The constraints are then read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the registers' mean clock arrival. A second stage repairs slew, setup at the slow corner and hold at both corners (with a 10 ps hold margin).
 
@@ -668,9 +668,9 @@ The port delays are measured from the mean clock arrival at the registers.
    * - M7 strap share
      - one VDD and one VSS strap of 0.544 um every 50/9 = 5.56 um. With the 0.064 um track pitch each strap takes about 10 of 87 tracks. The first strap stands 1.67 um from the west edge, so that the drive strip is fed from both sides. The floorplan check measures 23.4% of the M7 tracks in the L (run 015), against at most 30%.
    * - M6 strap share
-     - one VDD and one VSS strap of 0.288 um every 14 rows (3.78 um), VSS seven rails above VDD. Each takes about 6 of 84 tracks. The floorplan check measures 21.0% (run 015).
+     - one VDD and one VSS strap of 0.288 um every 10 rows (2.7 um), VSS five rails above VDD. Each takes about 6 of 60 tracks. The floorplan check measures 29.4% (run 018), which leaves no room for a denser pitch.
 
-The via-stack pads on M2 to M6 at every rail crossing take routing tracks as well, and the routing estimate for the corner buses counts them.
+The via-stack pads on M2 to M6 at every rail crossing take routing tracks as well, and the routing estimate for the corner buses counts them. The memories' own grid (M5 straps over each macro) keeps a halo of 1 um, half the row halo, so that the via stacks at the row ends beside a macro are built. With the 2 um halo of the rows, 275 stacks there were left out, and the cells at those row ends hung on up to 5.6 um of one-sided M1 rail (run 018).
 
 The static drop is analysed at the typical corner, fed only at the bump pins, with 1.5 mW in each 256x64 macro and 0.8 mW in each smaller one (21.2 mW), and one uniform cell activity that makes up the rest of the 60 mW. The figures are estimates.
 
@@ -698,8 +698,12 @@ The static drop is analysed at the typical corner, fed only at the bump pins, wi
      - 1.02% / 0.68%
      - 3.98% / 5.05%
      - 151 / 805
+   * - clock tree, grid of run 018
+     - 0.73% / 0.54%
+     - 3.52% / 4.29%
+     - 57 / 42
 
-On the first placement the worst points lay at the west end of the rows in the drive strip, where the first M7 strap stood 10 um from the edge, and in the row under the notch, where the ``usb_out`` pins blocked the via stacks of the VDD rail. The pins now keep clear of the M7 straps, the M7 straps start 1.67 um from the west edge and the M6 straps repeat every 14 rows (run 015). With the tree of run 014 the whole grid still misses 3%: 743 of the 805 VSS pins over it lie in the drive strip, 25 to 35 um from the nearest VSS bump column, which carries 3.8 mW of clock cells in this estimate. The estimate gives every data net one activity, which leaves the clock cells at full rate, so the split between clock and data cells is uncertain (the tree of run 013 gave 2.53% and 2.31%).
+On the first placement the worst points lay at the west end of the rows in the drive strip, where the first M7 strap stood 10 um from the edge, and in the row under the notch, where the ``usb_out`` pins blocked the via stacks of the VDD rail. The pins now keep clear of the M7 straps, the M7 straps start 1.67 um from the west edge and the M6 straps repeat every 14 rows (run 015). With the tree of run 014 the whole grid still misses 3%: 743 of the 805 VSS pins over it lie in the drive strip, 25 to 35 um from the nearest VSS bump column, which carries 3.8 mW of clock cells in this estimate. The estimate gives every data net one activity, which leaves the clock cells at full rate, so the split between clock and data cells is uncertain (the tree of run 013 gave 2.53% and 2.31%). Run 018 restored the via stacks at the row ends beside the memories, gave the memory leaf buffers a third of the drive, and brought the M6 straps to every 10 rows, which removed most of the pins over 3%. The remaining worst pins lie under clusters of clock buffers and at the one-sided row ends beside the next-pointer tables. Note that the mesh column makes the M1 rails and lower vias ideal, so the rails carry current sideways in it and it understates the mesh. The split of sign-off's drop between mesh and rails is read from its voltage file instead (see the hand-off note).
 
 .. list-table:: Bandwidth
    :header-rows: 1

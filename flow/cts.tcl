@@ -95,8 +95,12 @@ foreach inst [$block getInsts] {
 # each memory gets a leaf buffer of its own beside its clock pins, fed from
 # the net that feeds the nearest register leaf, so that it is clocked with
 # the flops of that leaf and drives no long wire. the buffer starts on the
-# channel side of the pin edge and is legalized below.
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
+# channel side of the pin edge and is legalized below. BUFx4f drives the
+# one clock pin a few microns away, and it draws less supply current than
+# BUFx12f at the end of a row beside the macro, where the rails are fed from
+# one side only.
+set memory_buffer BUFx4f_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $memory_buffer]
 set offset [expr {round(($macro_halo + 1.0) * 1000)}]
 set index 0
 foreach entry $memory_clocks {

@@ -34,17 +34,18 @@ add_pdn_connect -grid core_grid -layers {M1 M7}
 # M6 straps
 # the bottom row is R0, so the first rail above the core edge is VSS and the
 # next one VDD. a strap sits centred on a rail of its own net, VDD on rail 1
-# and VSS seven rails higher, and repeats every 14 rows. the VSS bumps stand
-# 25 to 35 um east of the drive strip, so its VSS current crosses to them on
-# M6, and a pitch of 20 rows left the west end of the strip 4% low. the
+# and VSS five rails higher, and repeats every 10 rows (29.4% of the M6
+# tracks). the VSS bumps stand 25 to 35 um east of the drive strip, so its
+# VSS current crosses to them on M6, and pitches of 20 and 14 rows left the
+# west end of the strip 4% and 3% low in the flow's own estimate. the
 # straps are a grid of their own, built after the rail stacks: pdngen makes
 # no M1 to M7 stack through an M6 strap of the same net, and the stacks under
 # a strap now join it. pdngen's default V6 arrays break the cut spacing rule,
 # so the cuts get an explicit pitch.
 set m6_width 0.288
-set m6_pitch [expr {14 * $row_height}]
+set m6_pitch [expr {10 * $row_height}]
 set m6_offset $row_height
-set m6_spacing [expr {7 * $row_height - $m6_width}]
+set m6_spacing [expr {5 * $row_height - $m6_width}]
 
 define_pdn_grid -name mesh_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid mesh_grid -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -spacing $m6_spacing
@@ -52,9 +53,12 @@ add_pdn_connect -grid mesh_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # memory grid
 # the memories' supply pins are M4 strips along the macro. short M5 straps
-# over each macro join them to the M6 straps above.
+# over each macro join them to the M6 straps above. the grid's halo is half
+# the rows' halo: with the same 2 um, pdngen left out the via stacks at the
+# row ends beside every macro (275 of them), and the cells there hung on up
+# to 5.6 um of one-sided M1 rail.
 define_pdn_grid -name memory_grid -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64} \
-  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  -voltage_domains CORE -halo [list 1.0 1.0 1.0 1.0] -grid_over_boundary
 add_pdn_stripe -grid memory_grid -layer M5 -width 0.12 -pitch 2.4 -offset 0.6 -spacing 1.08
 add_pdn_connect -grid memory_grid -layers {M4 M5}
 add_pdn_connect -grid memory_grid -layers {M5 M6}
