@@ -53,6 +53,40 @@ proc widen_cut_spacing {cut_layer min_spacing} {
 }
 widen_cut_spacing V6 48
 
+# where a rail's stack meets an M6 strap of its net, pdngen draws the stack's
+# V6 row inside the strap's own M6-M7 array, 40 nm off its cuts (16,888
+# markers with the spacing above). the strap's array joins M6 to M7 there,
+# so the stack's row is removed.
+foreach name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $name]
+  set arrays [dict create]
+  set rows {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set params [[$box getBlockVia] getViaParams]
+      if {[[$params getCutLayer] getName] ne "V6"} {
+        continue
+      }
+      if {[$params getNumCutRows] > 1} {
+        dict set arrays [join [$box getViaXY] ,] 1
+      } else {
+        lappend rows $box
+      }
+    }
+  }
+  set removed 0
+  foreach box $rows {
+    if {[dict exists $arrays [join [$box getViaXY] ,]]} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts "$name: $removed stack V6 rows inside strap arrays removed"
+}
+
 save_stage 6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v

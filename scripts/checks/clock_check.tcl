@@ -3,17 +3,7 @@
 # measures both clock trees at the slow, typical and fast corners and prints
 # the figures. exits 1 where something can't be measured, never on a figure.
 
-set failures 0
-
-proc judge {rule passed detail} {
-  global failures
-  if {$passed} {
-    puts "pass $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    incr failures
-  }
-}
+source scripts/checks/judge.tcl
 
 proc finish {} {
   global failures

@@ -13,17 +13,7 @@ read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set failures 0
-
-proc judge {rule passed detail} {
-  global failures
-  if {$passed} {
-    puts "pass $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    incr failures
-  }
-}
+source scripts/checks/judge.tcl
 
 proc um {value} {
   global dbu
