@@ -21,12 +21,12 @@ Findings of the first review
      - ``core_rst_n`` falls under full-rate ``usb_in``. The core registers reset about 12 ns before ``usb_in_tready`` falls, so 1 to 3 beats are accepted into logic in reset and lost. The egress write pointer returns to zero while the usb reader still counts entries, so stale beats are sent in most phases.
      - High
      - Entering reset is a handshake. The domain drops ready on its ports and requests, and it applies its register and pointer reset only after the other domain has stopped its ports and FIFO halves and acknowledged. Synchronizers that carry the other domain's state reset to not ready.
-     - ``resets``, with ``tready`` checked low whenever the logic behind the port is in reset and a scoreboard for beats never sent. SBY proof ``formal/async_fifo``.
+     - ``resets``, with ``tready`` checked low whenever the logic behind the port is in reset and a scoreboard for beats never sent. SBY proof ``formal/async_fifo``. Sign-off's gatesim ran ``resets`` on the synthesized and the final netlist from three random starts and from all ones, and it passed (run 021).
    * - DR2
      - A core reset cuts a 1,024-byte bulk-in packet after beat 40 on ``usb_out``. Dropping ``tvalid`` without a handshake breaks AXI4-Stream, and the next packet continues the open one. On ``usb_in`` the link controller resumes its cut packet, and the tail reaches a drive as a whole packet.
      - High
      - The usb side holds a waiting beat until it is accepted and then closes the packet with one beat that has ``tlast`` set, ``tkeep`` zero and ``tuser`` 3. On ``usb_in`` it discards beats up to the next ``tlast`` and counts them.
-     - ``abort``
+     - ``abort``, also on the synthesized and the final netlist in sign-off's gatesim (run 021, pass)
    * - DR3
      - The packer reads the last cell of packet P1 while its ``next`` field still holds a free-list link. An append of P2 then writes the tail link, and the remove takes the stale link as the new head. P2 leaks from its quota, and a cell that ``usb_in`` still owns is sent, released and granted twice.
      - High
@@ -46,17 +46,17 @@ Findings of the first review
      - After reset the first bulk-out packet on an unmapped stream takes its drive from a descriptor field that reset never wrote. The drive queue tails go unknown in four-state simulation, and in silicon the packet goes to a random drive.
      - Medium
      - The stream-to-drive map is a register table in flops that resets to stream s on drive s mod 4.
-     - ``make xcheck``
+     - ``make xcheck`` (four-state, on the RTL; passes in run 021). No four-state run has been made on the final netlist. Sign-off's gatesim runs every bench case on it from random and all-ones starts, which passed.
    * - DR7
      - Three bank pairs of 47.44 um take 142.3 um of the north arm's 144 um at a 240 by 240 um box. The 1.7 um left cannot hold the drive strip, the halos and the clearance to the notch.
      - High
      - Two pairs stand on the north edge, and the others are split between one column against the east edge and the south edge between the drive strip and that column. The 6 bank pairs built stand two north, two east and two south.
-     - The macro placement stage at the floorplan (run 011) and the CI floorplan check (macro clearance to the drive strip and the notch, halos, orientation, ``check_placement``)
+     - The macro placement stage at the floorplan (run 011) and the CI floorplan check (macro clearance to the drive strip and the notch, halos, orientation, ``check_placement``). On the final database every macro and pin rule passes, and only utilization misses (48.5% of the L against 48%, run 021).
    * - DR8
      - With the kit's layer resistances and 60 mW, the M6 and M7 mesh drops 1.3% to 2.1% against a 1.2% share. With VDD bumps at 25 um plus multiples of 50 um, the VSS bumps land on the outline and in the notch, VSS keeps 12 bumps against 21, and the mesh alone drops 3.5%.
      - Medium
      - The bump origin gives both rails the same count, with no bump within 5 um of an edge or in the notch. Each bump pin is a 16 um strip on one strap of its own rail. M6 straps are 0.288 um wide and centred on rails of their own net. The 3% limit is split into 2.0% for the mesh, 0.5% for via stacks and rails and 0.5% margin.
-     - ``pdn`` with ``analyze_power_grid`` on the placed database (bump pins as the only sources, macro currents set, both nets, runs 006, 007, 012 and 013), then the IR-drop check of sign-off
+     - ``pdn`` with ``analyze_power_grid`` on the placed database (bump pins as the only sources, macro currents set, both nets, runs 006, 007, 012 and 013), then sign-off's ir check on the routed database with the bump pins as the only supply pins: 2.09% on VDD and 1.64% on VSS at 75.4 mW (run 021, estimates). Split by ``make ir-split``: worst mesh share 1.63% and 1.64%, worst rail and stack share 1.19% and 1.10%, so the rails and stacks exceed their 0.5% share while the whole stays under 3%.
 
 Lesser findings
 ---------------

@@ -594,6 +594,32 @@ Chains stitched by location before the tree joined flops on different leaves on 
 
 The skew that remains lies in the gated branches. With the memory leaves, flops behind clock gates span 286 to 402 ps at the slow corner, the latest in the four-level branch behind the burst packer's data gate, against 326 to 379 ps for the ungated ``core_clk`` flops and 348 to 387 ps for the memories. The tree builder does not balance gated branches more closely than this, and no setting of it has been tried. These figures use placement wire estimates.
 
+Routing and closure
+^^^^^^^^^^^^^^^^^^^
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps a reserve of 0.25 of the tracks on M2 to M5 and 0.10 on M6 and M7, where the straps already take their share as blockages (run 016). The flow's stages after the clock tree are these, each with its own database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - global route (``5_1_grt``)
+     - global route with up to 30 congestion passes, the congestion picture, and timing on the global routes
+   * - repair (``5_2_repair``)
+     - slew and capacitance, then setup with a 5 ps margin at the slow corner and hold with a 10 ps margin at both, with the routes kept up to date incrementally. The whole design is then routed globally again, because the incremental router has no congestion passes and the hold buffers at the memories' pin edges overflowed it (run 017).
+   * - detailed route (``5_3_route``)
+     - detailed route on 8 threads
+   * - ECO (``5_4_eco``)
+     - parasitics extracted with the kit's rules, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with a 4 ps margin, then every signal net routed again from the global routes. Rerouting only the changed nets failed in every trial (run 019).
+   * - final (``6_final``)
+     - filler and decap cells in every free site, the grid's V6 cut spacing, the DEF, netlists and SDC, then the GDS from the platform copy
+   * - hand-off (``make handoff``)
+     - SPEF and a Liberty timing view for each corner, each in a session of its own, and the LEF abstract
+
+pdngen builds the stacks from the M1 rails to the M7 straps with rows of 8 V6 cuts 34 nm apart, and where a stack meets an M6 strap of its net it draws that row inside the strap's own M6-M7 array, 40 nm off its cuts. The kit's deck requires 45 nm between V6 cuts, and the first whole sign-off run found 50,906 markers (run 020). The final stage gives these vias 6 cuts 48 nm apart over the same span and removes the rows inside the strap arrays. The flow's own timing of the routed database uses the same extraction rules as sign-off and gave the same worst slacks to 0.1 ps (run 019).
+
 Sizes and margins
 ^^^^^^^^^^^^^^^^^
 

@@ -113,6 +113,12 @@ picture: $(FLOW_RESULTS)/3_4_place.odb $(PROJECT_ROOT)/flow/picture.py
 	cd $(PROJECT_ROOT) && klayout -zz -rd def_file=$(FLOW_RESULTS)/3_4_place.def -rd lef_dir=$(PLATFORM_COPY)/lef \
 		-rd png=runs/placed.png -r flow/picture.py
 
+# layout picture of the routed block, committed under runs/
+.PHONY: picture-routed
+picture-routed: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/picture.py
+	cd $(PROJECT_ROOT) && klayout -zz -rd def_file=$(FLOW_RESULTS)/6_final.def -rd lef_dir=$(PLATFORM_COPY)/lef \
+		-rd png=runs/routed.png -rd routed=1 -r flow/picture.py
+
 # CI: synthesis through global placement, then the flow's own gates, which
 # legalize a copy of the placement for the floorplan check
 $(FLOW_RESULTS)/ci_legal.odb: $(FLOW_RESULTS)/3_2_global_place.odb $(PROJECT_ROOT)/flow/ci_check.tcl $(STAGE_COMMON)

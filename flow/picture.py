@@ -1,6 +1,6 @@
-# usage: klayout -zz -rd def_file=placed.def -rd lef_dir=DIR -rd png=out.png -r flow/picture.py
+# usage: klayout -zz -rd def_file=placed.def -rd lef_dir=DIR -rd png=out.png [-rd routed=1] -r flow/picture.py
 # draws the placed block: cells, macros, the notch blockage, the bump pins and
-# the signal pins.
+# the signal pins, and with routed=1 the wires of M2 to M7 instead of the cells.
 
 import pya
 
@@ -35,6 +35,13 @@ shown = {
     "M4.PIN": (0x208020, 0x208020, 0),
     "M5.PIN": (0x208020, 0x208020, 0),
 }
+# routed: each metal in its own colour, the cells left out
+if globals().get("routed") == "1":
+    del shown["OUTLINE"]
+    for layer, colour in (("M2", 0x9EC9E8), ("M3", 0x8FD18F), ("M4", 0xE8C77A), ("M5", 0xD79BD0),
+                          ("M6", 0xE88A6A), ("M7", 0x7A8FE8)):
+        shown[layer] = (colour, colour, 0)
+
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()

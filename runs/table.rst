@@ -2,11 +2,13 @@ Runs
 ====
 
 Timing is at the slow corner with the flow's constraints, with placement
-wire estimates up to the clock tree and global-route parasitics from run 016
-on, and with ideal clocks before the tree and propagated clocks after it.
+wire estimates up to the clock tree, global-route parasitics in runs 016 and
+017 and extracted parasitics from run 019 on, with ideal clocks before the
+tree and propagated clocks after it.
 Hold is the worse of the two corners. Overflow is global placement's final
 density overflow up to run 015 and global routing's edge overflow from run
-016 on. DRC stays "not run" until detailed routing. Area is
+016 on. DRC stays "not run" until detailed routing, and then gives the
+router's own markers and, where the deck ran, the deck's. Area is
 standard-cell area without the memories (12,520 um2 at 8 bank pairs, 9,711
 um2 at 6 from run 011 on).
 
@@ -149,3 +151,43 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - not run
      - 13,406
+   * - 017 repair after global route
+     - global route, repaired
+     - +7.3 (global-route parasitics)
+     - 0
+     - -3.2
+     - 0 (global route)
+     - not run
+     - 13,454
+   * - 018 rail ends and M6 pitch
+     - clock tree and repair (two grids)
+     - +2.7
+     - 0
+     - +7.4
+     - 0.10
+     - not run
+     - 13,435
+   * - 019 first detailed routes
+     - detailed route (grids of 015 and 018)
+     - -22.2 and -25.8 (extracted)
+     - -138.5 and -143.0
+     - -2.2 and -39.3
+     - 0 (global route)
+     - 0 and 2 router markers
+     - 13,454 and 13,463
+   * - 020 first whole sign-off run
+     - filled and streamed, no ECO (grid of 018)
+     - -25.8 (sign-off)
+     - -143.0
+     - -39.3
+     - 0 (global route)
+     - 2 router markers, 51,043 deck markers
+     - 13,463
+   * - 021 ECO and whole sign-off run
+     - ECO, fill, GDS, whole sign-off (SIGNOFF OPEN)
+     - -14.1 (sign-off)
+     - -133.2
+     - -1.4
+     - 0 (global route)
+     - 1 router marker, 108 deck markers
+     - 13,554
