@@ -10,7 +10,7 @@ The picture is the routed block of run 021 (240 x 240 um L-shaped outline, the l
 
 The design is **not signed off**. RTL is frozen (see below). The block is routed, filled and streamed to GDS, and `signoff run signoff/ssb.toml` has run whole on it in both modes (run 021): SIGNOFF OPEN, 23 checks passed, and routing, drc, slack, clocks and electrical are open. Every miss is listed in `signoff/pending` with its figure.
 
-Measured figures come from run 021, built stage by stage from the flow scripts of commit 560c7b6 (later commits change only documents and the pending list).
+Measured figures come from run 021, built stage by stage from the flow scripts of commit 560c7b6 (later commits change no flow stage).
 
 | target | required | measured | source |
 |---|---|---|---|
