@@ -139,7 +139,10 @@ Own checks
 What was not run
 ----------------
 
-``make signoff`` was not run from a clean checkout in one piece, and
-``make handoff`` was not run. The four-state simulation runs on the RTL
+``make signoff`` was not run from a clean checkout in one piece.
+``make handoff`` ran on this build and wrote the GDS, the netlist, the SDC
+files, the LEF abstract (138 kB), and a SPEF (220 MB) and a Liberty view
+(about 710 kB) for each of the slow, typical and fast corners. The views
+were not read back by another tool. The four-state simulation runs on the RTL
 only. The power and IR figures and every path that touches a memory rest
 on typical-only memory views, so they are estimates.
