@@ -43,10 +43,12 @@ ci: signoff-ci xcheck-selftest formal ci-place signoff-early floorplan-check flo
 
 # the whole sign-off run on the routed block, then the own checks. every check
 # runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_OUT = build/signoff/ssb
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/ssb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ssb.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in scan-check xcheck xcheck-netlist floorplan-check-placed floorplan-check gds-check clock-check ir-split \
 	    scan-selftest xcheck-selftest xcheck-netlist-case floorplan-check-case gds-check-case clock-check-case ir-split-case; do \
 	  echo "own check: $$check"; \

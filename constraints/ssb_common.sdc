@@ -57,36 +57,67 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64} {
 
 source /opt/signoff/sdc.tcl
 
+# port references
+# a port's budget counts from the clock arrival of one register, the one
+# nearest the clock's mean arrival. sign-off reads one corner a session, and
+# at_mean_arrival then takes the register nearest that corner's mean. with
+# several corners loaded, at_mean_arrival takes the one register nearest the
+# means of all of them, which need not be the register that sign-off takes at
+# the corner where a check binds. a session with several corners (the
+# flow's) therefore names in port_corners the corner that each side follows:
+# setup binds at the slow corner and hold at the fast one, and each side then
+# counts from the register that sign-off takes there. with one corner loaded,
+# or none named, this is at_mean_arrival itself.
+proc port_reference {clock side} {
+  if {![info exists ::port_corners]} { return [at_mean_arrival $clock] }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] < 2} { return [at_mean_arrival $clock] }
+  set corner [dict get $::port_corners $side]
+  if {![dict exists $means $corner]} { error "port_reference: no corner $corner among [dict keys $means]" }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { error "port_reference: $name reaches every register inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  return [list -clock $name -reference_pin $pin]
+}
+
 # usb interface
-set usb_outside [at_mean_arrival usb_clk]
-set_input_delay {*}$usb_outside -max 1120 $usb_inputs
-set_input_delay {*}$usb_outside -min 0 $usb_inputs
-set_output_delay {*}$usb_outside -max 1120 $usb_outputs
-set_output_delay {*}$usb_outside -min 0 $usb_outputs
+set usb_late [port_reference usb_clk max]
+set usb_early [port_reference usb_clk min]
+set_input_delay {*}$usb_late -max 1120 $usb_inputs
+set_input_delay {*}$usb_early -min 0 $usb_inputs
+set_output_delay {*}$usb_late -max 1120 $usb_outputs
+set_output_delay {*}$usb_early -min 0 $usb_outputs
 
 # drive interfaces
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 600 $drive_inputs
-set_input_delay {*}$core_outside -min 0 $drive_inputs
-set_output_delay {*}$core_outside -max 600 $drive_outputs
-set_output_delay {*}$core_outside -min 0 $drive_outputs
+set core_late [port_reference core_clk max]
+set core_early [port_reference core_clk min]
+set_input_delay {*}$core_late -max 600 $drive_inputs
+set_input_delay {*}$core_early -min 0 $drive_inputs
+set_output_delay {*}$core_late -max 600 $drive_outputs
+set_output_delay {*}$core_early -min 0 $drive_outputs
 
 # scan
 # the scan ports have no budget of their own. they get a fifth of the shift
 # period in shift mode and the drive ports' budget otherwise.
 set scan_budget [expr {$core_period > 5000 ? 2000 : 600}]
-set_input_delay {*}$usb_outside -max $scan_budget $usb_scan_inputs
-set_input_delay {*}$usb_outside -min 0 $usb_scan_inputs
-set_output_delay {*}$usb_outside -max $scan_budget $usb_scan_outputs
-set_output_delay {*}$usb_outside -min 0 $usb_scan_outputs
-set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$usb_outside -max $scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$usb_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$usb_late -max $scan_budget $usb_scan_inputs
+set_input_delay {*}$usb_early -min 0 $usb_scan_inputs
+set_output_delay {*}$usb_late -max $scan_budget $usb_scan_outputs
+set_output_delay {*}$usb_early -min 0 $usb_scan_outputs
+set_input_delay {*}$core_late -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_early -min 0 $core_scan_inputs
+set_output_delay {*}$core_late -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_early -min 0 $core_scan_outputs
+set_input_delay {*}$core_late -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_early -min 0 [get_ports scan_en]
+set_input_delay {*}$usb_late -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$usb_early -min 0 -add_delay [get_ports scan_en]
 if {$scan_enable eq "free"} {
   # with scan_en free, its core_clk budget applies to the core_clk flops and
   # clock gates and its usb_clk budget to the usb_clk ones. the crossed pairs

@@ -5,4 +5,9 @@ set usb_period 3200
 # SI, QN to SI and the clock gates' test enables) and fixes their hold.
 set scan_enable free
 
+# the flow's sessions load the slow and the fast corner. port budgets count
+# from the register that sign-off takes at the corner where each side binds
+# (see port_reference in ssb_common.sdc).
+set port_corners {max slow min fast}
+
 source [file join [file dirname [info script]] ssb_common.sdc]

@@ -370,7 +370,9 @@ while {$changed} {
 puts "removed $removed chain buffers"
 
 # the constraints again, now with propagated clocks and the port delays
-# taken from the registers' mean clock arrival
+# taken from the registers' mean clock arrival, on the tree's parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/ssb_flow.sdc
 
@@ -381,8 +383,6 @@ read_sdc $project_root/constraints/ssb_flow.sdc
 # from a free register into such a gated one. each core_clk gate whose
 # registers arrive on average more than a buffer early gets that many
 # buffers in front of its clock pin.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set balance_buffer_delay 20.0
 
 proc pin_arrival {iterm} {

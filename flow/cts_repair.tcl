@@ -1,9 +1,9 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 4_1_cts.odb
-set_wire_rc -clock -layer M5
-
-estimate_parasitics -placement
+load_stage 4_1_cts.odb {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # slew, capacitance and fanout of the links that the chains took anew
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -12,7 +12,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # setup keeps the placement's 20 ps. hold keeps 10 ps, and the global-route
 # stage raises it to the routed wires' margin.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 detailed_placement
 optimize_mirroring

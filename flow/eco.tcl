@@ -1,19 +1,16 @@
-set ::clock_tree_built 1
-source flow/load.tcl
-load_stage 5_3_route.odb
+# timing repair on the routed database, sourced by detail_route.tcl in the
+# session that routed it. the constraints come after the parasitics of the
+# routed wires, so that the port references are sign-off's.
+if {![info exists eco_session]} {
+  error "eco.tcl runs inside the detailed-route session (flow/detail_route.tcl)"
+}
+read_routed_parasitics $results/5_3_route.spef 1
+read_constraints
 
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# parasitics of the routed wires
-# the kit has one extraction rule set, which both corners read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_3_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_3_route.spef
-}
 source flow/report.tcl
 source flow/endpoints.tcl
 write_endpoint_slacks $results/5_4_endpoints_before.tsv
@@ -68,7 +65,7 @@ puts "figure eco clock buffers: $clock_fixes"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup,swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # only new and resized cells move
 set locked {}
@@ -85,7 +82,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/5_4_congestion.rpt
 
 # nets to route again
 # every net of a cell that is new, moved or of another footprint. a swap
@@ -130,4 +126,10 @@ set channel [open $results/5_4_touched_nets.txt w]
 puts $channel [join [dict keys $touched] "\n"]
 close $channel
 
+# the global routes of the touched nets, then the database that the
+# fallback starts from
+global_route -end_incremental -congestion_report_file $results/5_4_congestion.rpt
 save_stage 5_4_repaired.odb
+
+# the incremental detailed route, in this session
+source flow/eco_route.tcl

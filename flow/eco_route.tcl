@@ -1,14 +1,15 @@
-set ::clock_tree_built 1
-source flow/load.tcl
-load_stage 5_4_repaired.odb
-
-set block [ord::get_db_block]
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-
-# the fallback of a failed incremental route: every signal wire is removed
-# and the router starts again from the global routes
-if {[info exists ::env(ECO_ALL_NETS)]} {
+# the ECO's detailed route. sourced by eco.tcl, it routes in the session of
+# the first detailed route, whose router routes only what the repair changed.
+# run on its own, it is the fallback of a failed incremental route: every
+# signal wire of 5_4_repaired.odb is removed and the router starts again from
+# the global routes.
+if {![info exists eco_session]} {
+  set ::clock_tree_built 1
+  source flow/load.tcl
+  # the port references come from the routed clock nets before the ECO
+  load_stage 5_4_repaired.odb {read_routed_parasitics $results/5_3_route.spef}
+  source flow/endpoints.tcl
+  set block [ord::get_db_block]
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -22,15 +23,25 @@ if {[info exists ::env(ECO_ALL_NETS)]} {
 detailed_route -output_drc $results/5_4_eco_drc.rpt -output_maze $results/5_4_maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas
+
+# the route must leave no violation and no signal net with pins unrouted;
+# either fails the stage, and make then starts the fallback
+if {[file size $results/5_4_eco_drc.rpt] > 0} {
+  error "ECO route failed: violations left in $results/5_4_eco_drc.rpt"
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "ECO route failed: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+}
 save_stage 5_4_eco.odb
 
 # timing after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_4_eco.spef
-}
+read_routed_parasitics $results/5_4_eco.spef 1
 source flow/report.tcl
-source flow/endpoints.tcl
 write_endpoint_slacks $results/5_4_endpoints_after.tsv

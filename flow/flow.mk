@@ -165,32 +165,30 @@ groute: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_2_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/groute_repair.tcl $(STAGE_COMMON)
 	$(call run_stage,groute_repair,5_2_repair,$(ROUTE_CORES))
 
-# detailed route
-$(FLOW_RESULTS)/5_3_route.odb: $(FLOW_RESULTS)/5_2_repair.odb $(PROJECT_ROOT)/flow/detail_route.tcl $(STAGE_COMMON)
-	$(call run_stage,detail_route,5_3_route,$(ROUTE_CORES))
-	grep "Number of violations\|DRC violations" $(FLOW_LOGS)/5_3_route.log | tail -n 1
-
-# timing repair on the routed database with extracted parasitics, then a
-# detailed route of the nets that the repair touched. if that route stops on
-# a pin without access (DRT-1231), the stage routes every net again, and the
-# log says so.
-ECO_COMMON = $(PROJECT_ROOT)/flow/endpoints.tcl $(STAGE_COMMON)
-$(FLOW_RESULTS)/5_4_repaired.odb: $(FLOW_RESULTS)/5_3_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(ECO_COMMON)
-	$(call run_stage,eco,5_4_repaired,$(ROUTE_CORES))
-	grep "^figure eco" $(FLOW_LOGS)/5_4_repaired.log
-
-ECO_ROUTE = cd $(PROJECT_ROOT) && $(OPENROAD_ENV) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco_route.tcl
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_repaired.odb $(PROJECT_ROOT)/flow/eco_route.tcl \
-		$(PROJECT_ROOT)/flow/eco_compare.py $(ECO_COMMON)
-	@rm -f $(FLOW_LOGS)/5_4_eco_fallback.log
-	$(ECO_ROUTE) > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { \
-	  grep -q "DRT-1231" $(FLOW_LOGS)/5_4_eco.log || { tail -n 40 $(FLOW_LOGS)/5_4_eco.log; exit 1; }; \
-	  echo "incremental route stopped on DRT-1231, routing every net again"; \
-	  $(ECO_ROUTE:openroad=ECO_ALL_NETS=1 openroad) > $(FLOW_LOGS)/5_4_eco_fallback.log 2>&1 \
+# detailed route, then timing repair on the routed database with extracted
+# parasitics and a detailed route of what the repair changed, all in one
+# session (flow/detail_route.tcl, eco.tcl, eco_route.tcl). if that route
+# stops on a pin without access (DRT-1231) or leaves a violation or an
+# unrouted net, the fallback routes every net of the repaired database
+# again, and its log says so.
+ECO_COMMON = $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/eco_route.tcl $(PROJECT_ROOT)/flow/endpoints.tcl \
+	$(PROJECT_ROOT)/flow/eco_compare.py $(STAGE_COMMON)
+ROUTE_SESSION = cd $(PROJECT_ROOT) && $(OPENROAD_ENV) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_2_repair.odb $(PROJECT_ROOT)/flow/detail_route.tcl $(ECO_COMMON)
+	@rm -f $(FLOW_LOGS)/5_4_eco_fallback.log $(FLOW_RESULTS)/5_3_route.odb $(FLOW_RESULTS)/5_4_repaired.odb
+	$(ROUTE_SESSION) flow/detail_route.tcl > $(FLOW_LOGS)/5_3_route.log 2>&1 || { \
+	  grep -q "DRT-1231\|ECO route failed" $(FLOW_LOGS)/5_3_route.log && test -f $(FLOW_RESULTS)/5_4_repaired.odb \
+	    || { tail -n 40 $(FLOW_LOGS)/5_3_route.log; exit 1; }; \
+	  grep "DRT-1231\|ECO route failed" $(FLOW_LOGS)/5_3_route.log | tail -n 3; \
+	  echo "the incremental route failed, routing every net again"; \
+	  $(ROUTE_SESSION) flow/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_fallback.log 2>&1 \
 	    || { tail -n 40 $(FLOW_LOGS)/5_4_eco_fallback.log; exit 1; }; }
 	python3 $(PROJECT_ROOT)/flow/eco_compare.py $(FLOW_RESULTS)/5_4_endpoints_before.tsv \
 	  $(FLOW_RESULTS)/5_4_endpoints_after.tsv $(FLOW_RESULTS)/5_4_touched_nets.txt | tee $(FLOW_LOGS)/5_4_compare.log
-	grep -h "^figure" $(FLOW_LOGS)/5_4_eco*.log
+	grep -h "^figure" $(FLOW_LOGS)/5_3_route.log $(wildcard $(FLOW_LOGS)/5_4_eco_fallback.log)
+
+$(FLOW_RESULTS)/5_3_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	test -f $@
 
 # threshold swaps on the routed database, which change no wire: chosen in
 # one session and applied to the routed database in another

@@ -1,6 +1,9 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 4_2_cts.odb
+load_stage 4_2_cts.odb {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # layer adjustments
 # the grid's straps already reach the router as blockages on M6 and M7, and

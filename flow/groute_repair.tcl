@@ -1,12 +1,11 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 5_1_grt.odb
-
 # the global-route stage's layer adjustments, which the database does not keep
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-
-estimate_parasitics -global_routing
+load_stage 5_1_grt.odb {
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.10
+  estimate_parasitics -global_routing
+}
 
 # slew, capacitance and fanout on the routed lengths
 global_route -start_incremental
@@ -20,7 +19,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $results
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 35
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 optimize_mirroring
 global_route -end_incremental -allow_congestion -congestion_report_file $results/5_2_congestion_timing.rpt
@@ -37,7 +36,7 @@ global_route -congestion_iterations 30 -congestion_report_file $results/5_2_cong
 # hold is repaired once more on the routes that detailed routing follows.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $results/5_2_congestion_hold.rpt
 check_placement -verbose

@@ -59,13 +59,21 @@ dict for {corner process} $corner_set {
 set slew_margin 10
 set cap_margin 10
 
-# the platform's list of cells kept out of synthesis holds for repair too,
-# except the hold buffers (HB*), which hold repair needs at the memories.
+# the platform's list of cells kept out of synthesis holds for repair too.
+# the hold buffers (HB*) are delay cells, and only hold repair takes them:
+# while they were free for every repair, buffer_ports and repair_design used
+# them as port and slew buffers (830 and 141 in run 023, 80 to 94 ps each).
 set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 proc apply_dont_use {} {
   global dont_use_patterns
   set_dont_use [get_lib_cells $dont_use_patterns]
+}
+
+# hold repair with the delay cells, which the memories' inputs need
+proc repair_hold {margin} {
   unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells HB*]
 }
 
 proc read_physical_libraries {} {
@@ -80,13 +88,49 @@ proc read_physical_libraries {} {
   }
 }
 
-proc load_stage {database} {
-  global results project_root platform signal_layers
+# a stage's database, then its parasitics, then the constraints. the SDC takes
+# each port's reference register from the clock arrivals as it is read, so
+# the parasitics come first, as in sign-off: read ahead of them, the
+# reference stood 7.6 ps away from sign-off's at the fast corner, which hid
+# six hold misses at the drive inputs (run 023). the parasitics argument is a
+# script run at the caller's level, such as 'estimate_parasitics -placement'.
+proc load_stage {database {parasitics {}}} {
+  load_database $database
+  if {$parasitics ne ""} {
+    uplevel 1 $parasitics
+  }
+  read_constraints
+}
+
+# the database alone, for a session that reads its constraints later
+proc load_database {database} {
+  global results platform signal_layers
   read_db $results/$database
-  read_sdc $project_root/constraints/ssb_flow.sdc
   source $platform/setRC.tcl
   set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers end]
   apply_dont_use
+}
+
+proc read_constraints {} {
+  global project_root
+  read_sdc $project_root/constraints/ssb_flow.sdc
+}
+
+# the routed database's own parasitics, one extraction that both corners read
+# (the kit has one extraction rule set)
+proc read_routed_parasitics {spef {extract 0}} {
+  global platform
+  if {$extract} {
+    if {![info exists ::extraction_corner]} {
+      define_process_corner -ext_model_index 0 X
+      set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc save_stage {database} {

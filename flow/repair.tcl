@@ -14,7 +14,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # from the placement's slack (runs 014 to 016). hold is repaired against the
 # ideal clocks, since the tree is not built yet, and again after it.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 save_stage 3_3_repair.odb
 

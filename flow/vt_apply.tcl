@@ -1,11 +1,8 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 5_4_eco.odb
+load_stage 5_4_eco.odb {read_routed_parasitics $results/5_4_eco.spef}
 
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_4_eco.spef
-}
 
 # the swaps that vt_eco.tcl chose, on the routed database as it was
 global_route -start_incremental
