@@ -570,6 +570,16 @@ The tree builder balances the clock gates among themselves but not the trees bel
 
 Chains stitched by location before the tree joined flops on different leaves on nearly every link, and these links made most of the hold misses after the tree. After the tree the chains are therefore stitched again in tree order, leaf by leaf along a serpentine of the leaf buffers and along a serpentine of the flops within a leaf, and the chain buffers of the old links are removed. The constraints are then read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the registers' mean clock arrival. A second stage repairs slew, setup at the slow corner and hold at both corners (with a 10 ps hold margin).
 
+Port references
+^^^^^^^^^^^^^^^
+
+Each port's budget counts from the clock arrival of one register, the one nearest the clock's mean arrival, and the constraints choose it while they are read. Sign-off reads one corner a session, with the routed parasitics read before the constraints, so it takes the register nearest that corner's mean. The flow's sessions after the tree follow it in two ways:
+
+* every stage reads its parasitics first (placement estimates, global routes, or the routed wires' extraction) and the constraints after them. Up to run 023 the constraints came first, and on run 023's final database the reference so chosen stood 7.6 ps later at the fast corner than sign-off's. The flow then saw the six drive-input hold paths at +4.5 ps or more while sign-off found them at -3.0 ps.
+* with the slow and the fast corner loaded, ``port_reference`` in the constraints takes the register nearest the slow corner's mean for the ``-max`` delays and the one nearest the fast corner's mean for the ``-min`` delays, where setup and hold bind. With one corner loaded it is ``at_mean_arrival`` itself.
+
+On run 023's final database with sign-off's parasitics, the flow's two-corner session so reads the same fast-corner hold as sign-off at the drive inputs (-3.0, -2.5 and -1.7 ps on the three worst), and the slow corner's hold 1.6 ps better than sign-off's one-corner session, because its ``-min`` reference is the fast corner's register.
+
 .. list-table:: Clock trees on the placement of run 012 (run 013)
    :header-rows: 1
    :widths: 50 25 25
@@ -614,9 +624,9 @@ Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps 
    * - repair (``5_2_repair``)
      - slew and capacitance, then setup and hold with the margins below, with the routes kept up to date incrementally. The whole design is then routed globally again, because the incremental router has no congestion passes and the hold buffers at the memories' pin edges overflowed it (run 017).
    * - detailed route (``5_3_route``)
-     - detailed route on 8 threads
+     - detailed route on 8 threads; the ECO follows in the same session
    * - ECO (``5_4_eco``)
-     - parasitics extracted with the kit's rules, a buffer for the far pins of any clock leaf over 50 ps, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with the margins below. Only new and resized cells are legalized, the others are locked. The nets of every cell that is new, moved or of another footprint lose their wires and are routed again, in a second session. If that route stops on a pin without access (DRT-1231), the stage routes every net again, as runs 019 to 021 did, and its log says so. The slack of every register and memory endpoint is written before and after, split by whether the endpoint's own net was routed again.
+     - parasitics extracted with the kit's rules, then the constraints, a buffer for the far pins of any clock leaf over 50 ps, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with the margins below. Only new and resized cells are legalized, the others are locked. The nets of every cell that is new, moved or of another footprint lose their wires, get new global routes, and are routed again by the router of the first detailed route, which keeps its model of the routed design and routes only what changed. In a session of its own the router routed the whole design again from its guides over the existing wires, and stopped on a pin without access (DRT-1231) in runs 019, 022 and 023. If the route in the session stops, or leaves a violation or a signal net without wires, a second session routes every net of the repaired database again, as runs 019 to 023 did, and its log says so. The slack of every register and memory endpoint is written before and after, split by whether the endpoint's own net was routed again.
    * - threshold swaps (``5_5_vt``)
      - setup repaired by SLVT swaps alone with a 5 ps margin, then each SLVT cell on a hold path short of 4 ps swapped back to LVT where its setup slack stays over 5 ps. A cell of the other flavour has the same footprint and pins, so no wire changes. The ECO's route of every net moved the worst paths by 10 to 25 ps (runs 021 and 023), and this stage takes up that last move.
    * - final (``6_final``)
@@ -632,6 +642,8 @@ Sizes and margins
 ^^^^^^^^^^^^^^^^^
 
 Each stage repairs with a margin that covers what the later stages took from its slack in runs 014 to 021. Slew and capacitance are repaired 10% inside their limits at every stage, because routing every net again took pins up to 11% over the slew limit (run 021).
+
+The hold buffers (``HB1xp67`` to ``HB4xp67``) are delay cells, and only hold repair may use them. Up to run 023 they were free for every repair, and the port buffering and the slew repair took them as buffers: 835 port buffers of ``HB3xp67`` and 141 slew buffers of ``HB1xp67``, at 80 to 94 ps each on the worst setup path. On run 023's placed database, with the delay cells kept out of port buffering, slew and setup repair, the slack before setup repair went from -441 to -204 ps, the stage resized 50 cells instead of 146 and ended at +20.8 ps, and hold repair added 350 ``HB4xp67`` instead of 33, mostly at the drive inputs, whose port buffers are now ``BUFx2``.
 
 .. list-table:: Repair margins
    :header-rows: 1
