@@ -198,3 +198,15 @@ ir-split-case:
 	@if $(IR_SPLIT) $(OWN_CHECKS_DIR)/ir > $(OWN_CHECKS_DIR)/ir/case_bad.log; then \
 	  echo "the split read a voltage file with an unreadable line"; exit 1; fi
 	@grep "^FAIL ir_split: .*line 3 can't be read" $(OWN_CHECKS_DIR)/ir/case_bad.log
+
+# a report with no limit: the signal nets whose wires differ between the
+# detailed route and the ECO, apart from the nets that the ECO routed again
+# on purpose, read from the two databases' DEF
+.PHONY: eco-wires
+eco-wires:
+	for db in 5_3_route 5_4_eco; do \
+	  cd $(CHECKS_ROOT) && WIRE_DATABASE=$$db.odb WIRE_DEF=$(FLOW_RESULTS)/$${db}_wires.def $(OPENROAD_ENV) \
+	    $(OPENROAD) flow/wire_summary.tcl > $(FLOW_LOGS)/$${db}_wires.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/$${db}_wires.log; exit 1; }; \
+	done
+	python3 $(CHECKS_ROOT)/flow/eco_wires.py $(FLOW_RESULTS)/5_3_route_wires.def $(FLOW_RESULTS)/5_4_eco_wires.def \
+	  $(FLOW_RESULTS)/5_4_touched_nets.txt
