@@ -124,9 +124,12 @@ picture-routed: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/picture.py
 $(FLOW_RESULTS)/ci_legal.odb: $(FLOW_RESULTS)/3_2_global_place.odb $(PROJECT_ROOT)/flow/ci_check.tcl $(STAGE_COMMON)
 	$(call run_stage,ci_check,ci_check)
 
-# a constraint that matches nothing shows up as an STA warning in the log
+# a constraint that matches nothing shows up as an STA warning while the
+# constraints are read. the libraries' own warnings come before them
+# (STA-1111: the conditions of the clock gates' CLK to GCLK arcs differ
+# between the kit's slow and fast views, which this OpenROAD reports).
 ci-place: $(FLOW_RESULTS)/ci_legal.odb
-	@if grep -n "WARNING STA-" $(FLOW_LOGS)/ci_check.log; then echo "FAIL: STA warnings while reading the constraints"; exit 1; fi
+	@$(PROJECT_ROOT)/flow/constraint_warnings.sh $(FLOW_LOGS)/ci_check.log
 	grep "^pass\|^FAIL" $(FLOW_LOGS)/ci_check.log
 
 # floorplan and scan plan, on CI's placement or on another stage's

@@ -111,9 +111,13 @@ proc load_database {database} {
   apply_dont_use
 }
 
+# the log marks where the constraints are read, so that CI can tell their
+# warnings from the libraries'
 proc read_constraints {} {
   global project_root
+  puts "constraints: reading ssb_flow.sdc"
   read_sdc $project_root/constraints/ssb_flow.sdc
+  puts "constraints: read"
 }
 
 # the routed database's own parasitics, one extraction that both corners read
