@@ -20,8 +20,33 @@ if {![info exists eco_session]} {
   puts "figure eco fallback: every signal net routed again ($unrouted with wires)"
 }
 
-detailed_route -output_drc $results/5_4_eco_drc.rpt -output_maze $results/5_4_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+set route_args [list -output_drc $results/5_4_eco_drc.rpt -output_maze $results/5_4_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# violations that the route could not mend: the nets that they name lose
+# their wires and are routed again, twice at the most. run 024's first
+# incremental route ended with two M3 spacing violations of one rerouted net
+# against the notch's obstruction.
+for {set retry 1} {$retry <= 2 && [file size $results/5_4_eco_drc.rpt] > 0} {incr retry} {
+  set channel [open $results/5_4_eco_drc.rpt r]
+  set report [read $channel]
+  close $channel
+  set names [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $report] {string map {\\ {}} $name}]]
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "figure eco retry $retry: [llength $names] nets named by violations, $cleared of them routed again"
+  if {!$cleared} {
+    break
+  }
+  detailed_route {*}$route_args
+}
 check_antennas
 
 # the route must leave no violation and no signal net with pins unrouted;
