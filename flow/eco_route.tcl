@@ -49,10 +49,18 @@ for {set retry 1} {$retry <= 2 && [file size $results/5_4_eco_drc.rpt] > 0} {inc
 }
 check_antennas
 
-# the route must leave no violation and no signal net with pins unrouted;
-# either fails the stage, and make then starts the fallback
+# the incremental route must leave no violation; one that does fails the
+# stage, and make then starts the fallback. the fallback's own violations
+# stay in the database as router markers, which sign-off counts. no route
+# may leave a signal net with pins unrouted.
 if {[file size $results/5_4_eco_drc.rpt] > 0} {
-  error "ECO route failed: violations left in $results/5_4_eco_drc.rpt"
+  if {[info exists eco_session]} {
+    error "ECO route failed: violations left in $results/5_4_eco_drc.rpt"
+  }
+  set channel [open $results/5_4_eco_drc.rpt r]
+  set left [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "figure eco fallback: $left violations left in $results/5_4_eco_drc.rpt"
 }
 set unrouted {}
 foreach net [$block getNets] {
