@@ -207,3 +207,11 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - 0 router markers, 0 deck markers beyond the stock classes
      - 13,555
+   * - 024 port references, delay cells, ECO in the route session
+     - ECO route (stopped: M3 spacing to the notch obstruction)
+     - +2.7 (detailed route, before the ECO)
+     - 0 (hold -12.9)
+     - -8.4 (detailed route, before the ECO)
+     - 0 (global route)
+     - 2 to 3 router markers left by the ECO routes; no GDS
+     - 13,704 (global-route repair)
