@@ -40,7 +40,7 @@ It runs the sign-off command on the lock, design description, testbench, coverag
 
     make signoff
 
-rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. The pieces of run 023 add up to about 2 hours and 45 minutes on 15 cores: 25 minutes to the first global route, 9 for the repair on it, 41 for the detailed route, 57 for the ECO with its fallback route, 6 for the threshold swaps, fill and GDS, and about 25 for sign-off. Run 023 did not run in one piece (see its record).
+rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. The pieces of run 023 add up to about 2 hours and 45 minutes on 15 cores: 25 minutes to the first global route, 9 for the repair on it, 41 for the detailed route, 57 for the ECO with its fallback route, 6 for the threshold swaps, fill and GDS, and about 25 for sign-off. Run 023 did not run in one piece (see its record). Run 024 ran in one piece from a fresh clone as far as the ECO, 2 hours 55 minutes in, and was stopped there (see its record and "Closed and open" below).
 
 | target | what it does |
 |---|---|
@@ -89,3 +89,10 @@ Release 1.0 is the commit that adds this section, and it gives the figures of ru
 Closed in run 023: the V1.S.3 markers (the grid's V1 arrays now carry an M2 end cap), the router marker under a rail stack (stacks of four cuts a layer), the clock-pin slew (41.1 ps at the typical corner, against 105.8 ps in run 021), slew and capacitance, setup in both modes at every corner, and the utilization row, which now judges the placement. The core_clk tree's skew fell from 135 to 92 ps at the slow corner.
 
 Open: hold at the fast corner on 6 drive-port input paths (-3.0 ps), the small-packet rate of the drive ports, and the incremental ECO route, which stopped on a pin without access in three runs, so the ECO routes every net again. The block is **not signed off**.
+
+Since run 023 (run 024, `runs/024-port-references-and-eco-session.rst`):
+
+- The drive-input hold misses had one cause: every flow stage read its constraints before its parasitics, so the port reference register was chosen on other clock arrivals than sign-off's, 7.6 ps later at the fast corner. The stages now read their parasitics first, and in the flow's two-corner sessions `-max` delays count from the slow corner's reference and `-min` delays from the fast corner's. On run 023's final database the flow then reads sign-off's fast-corner hold exactly (-3.0 ps). No complete run has yet shown the hold closed.
+- The delay cells (`HB*`) serve hold repair only. On run 023's placed database the slack before setup repair went from -441 to -204 ps.
+- The ECO now repairs and routes in the detailed-route session, whose router keeps its model of the routed design. On run 023's databases that route finished with no violation in 19.5 minutes and kept the wires of 98.1% of the untouched nets, where a session of its own had stopped on DRT-1231 three times.
+- Run 024, `make signoff` in one piece from a fresh clone of commit 87b282a, reached +2.7 ps of setup after the detailed route, against -14.6 ps in run 023. Its incremental ECO route and then its fallback route of every net left two to three M3 spacing violations between wires of ECO-placed cells and the notch's routing obstruction, in the 0.3 um strip that the obstruction leaves for the via stacks on the notch edge. The stage's check failed on them and the run was stopped, so it gave no sign-off figures. Since then, nets named by violations are routed again in the session, the ECO repeats on the routed wires while a path fails, and the fallback leaves its own violations for sign-off to count.
