@@ -442,13 +442,7 @@ foreach gate $gates {
   $clock_pin disconnect
   lassign [$gate getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_balance_${balanced}_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clknet_balance_${balanced}_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [insert_clock_buffer $buffer_master balance_${balanced}_$index $net $x $y]
     incr inserted
   }
   $clock_pin connect $net

@@ -66,13 +66,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    set buffer [odb::dbInst_create $block $clock_master clkbuf_eco${round}_$clock_fixes]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set far_net [odb::dbNet_create $block clknet_eco${round}_$clock_fixes]
-    $far_net setSigType CLOCK
-    [$buffer findITerm Y] connect $far_net
+    set far_net [insert_clock_buffer $clock_master eco${round}_$clock_fixes $net $x $y]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $far_net

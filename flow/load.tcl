@@ -137,6 +137,20 @@ proc read_routed_parasitics {spef {extract 0}} {
   }
 }
 
+# a clock buffer clkbuf_NAME of the master given at (x, y), fed from the net
+# given; returns the net clknet_NAME that it drives, for the caller's loads
+proc insert_clock_buffer {master name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create $block clknet_$name]
+  $driven setSigType CLOCK
+  [$buffer findITerm Y] connect $driven
+  return $driven
+}
+
 proc save_stage {database} {
   global results
   write_db $results/$database
