@@ -123,13 +123,8 @@ while {[llength $pending]} {
   set centre_x [expr {round([tcl::mathop::+ {*}[lmap point $far_points {lindex $point 0}]] / double([llength $far]))}]
   set centre_y [expr {round([tcl::mathop::+ {*}[lmap point $far_points {lindex $point 1}]] / double([llength $far]))}]
 
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split_count]
-  $buffer setLocation $centre_x $centre_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set far_net [odb::dbNet_create $block clknet_split_$split_count]
-  $far_net setSigType CLOCK
-  [$buffer findITerm Y] connect $far_net
+  set far_net [insert_clock_buffer $leaf_master split_$split_count $net $centre_x $centre_y]
+  set buffer [$block findInst clkbuf_split_$split_count]
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $far_net
@@ -225,13 +220,7 @@ foreach entry $memory_clocks {
     error "no leaf of the $origin tree for [$macro getName]"
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block clknet_memory_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  set net [insert_clock_buffer $buffer_master memory_$index [[$best findITerm A] getNet] $x $y]
   foreach iterm $pins {
     $iterm connect $net
   }
