@@ -207,4 +207,4 @@ Other findings
 - A killed run's make left a detailed-route session running in a deleted
   checkout, whose absolute results path pointed at the next clone's folder.
   It wrote that folder's ``5_3_route_drc.rpt-*`` reports before it was
-  stopped; the run there (run 025) routes in a session of its own.
+  stopped; the run in that folder (run 025) wrote its own reports over them.

@@ -215,3 +215,11 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - 2 to 3 router markers left by the ECO routes; no GDS
      - 13,704 (global-route repair)
+   * - 025 ECO retry of nets named by violations
+     - ECO route (stopped: the retried net kept its violations)
+     - +2.7 (detailed route, as 024)
+     - 0 (hold -12.9)
+     - -8.4 (as 024)
+     - 0 (global route)
+     - 3 router markers after the second route of ``_042729_``; no GDS
+     - 13,704 (as 024)
