@@ -32,7 +32,9 @@ turns around the notch's inner corner. Run 024's fallback also left
 ``net828``, which feeds the ``usb_out`` port buffer ``output828`` at
 (193.8, 143.6) um, whose pin stands on that edge. Both end M3 wires 16 nm
 below the obstruction, which starts 0.3 um inside the notch so that the
-rail's via stacks on the edge keep their pads.
+rail's via stacks on the edge keep their pads. The ``usb_out`` pins are M5
+shapes below the edge (y = 143.51 to 143.91 um, read from the repaired
+database), so the M3 ends in the strip are the router's own choice.
 
 What the run leaves open: the fix belongs to the strip, not to the ECO. The
 candidates are an obstruction over the strip on the signal layers between
