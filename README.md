@@ -95,4 +95,4 @@ Since run 023 (run 024, `runs/024-port-references-and-eco-session.rst`):
 - The drive-input hold misses had one cause: every flow stage read its constraints before its parasitics, so the port reference register was chosen on other clock arrivals than sign-off's, 7.6 ps later at the fast corner. The stages now read their parasitics first, and in the flow's two-corner sessions `-max` delays count from the slow corner's reference and `-min` delays from the fast corner's. On run 023's final database the flow then reads sign-off's fast-corner hold exactly (-3.0 ps). No complete run has yet shown the hold closed.
 - The delay cells (`HB*`) serve hold repair only. On run 023's placed database the slack before setup repair went from -441 to -204 ps.
 - The ECO now repairs and routes in the detailed-route session, whose router keeps its model of the routed design. On run 023's databases that route finished with no violation in 19.5 minutes and kept the wires of 98.1% of the untouched nets, where a session of its own had stopped on DRT-1231 three times.
-- Run 024, `make signoff` in one piece from a fresh clone of commit 87b282a, reached +2.7 ps of setup after the detailed route, against -14.6 ps in run 023. Its incremental ECO route and then its fallback route of every net left two to three M3 spacing violations between wires of ECO-placed cells and the notch's routing obstruction, in the 0.3 um strip that the obstruction leaves for the via stacks on the notch edge. The stage's check failed on them and the run was stopped, so it gave no sign-off figures. Since then, nets named by violations are routed again in the session, the ECO repeats on the routed wires while a path fails, and the fallback leaves its own violations for sign-off to count. Run 025 (`runs/025-eco-retry.rst`) repeated run 024 to the same two violations, routed the named net again and was left with three on it, and was stopped before sign-off. The fix belongs to the strip between the notch edge and its obstruction, and is not built yet.
+- Run 024, `make signoff` in one piece from a fresh clone of commit 87b282a, reached +2.7 ps of setup after the detailed route, against -14.6 ps in run 023. Its incremental ECO route and then its fallback route of every net left two to three M3 spacing violations between wires of ECO-placed cells and the notch's routing obstruction, in the 0.3 um strip that the obstruction leaves for the via stacks on the notch edge. The incremental route's check failed on them, the fallback kept them after 50 passes, and the run was stopped, so it gave no sign-off figures. Since then, nets named by violations are routed again in the session, the ECO repeats on the routed wires while a path fails, and the fallback leaves its own violations for sign-off to count. Run 025 (`runs/025-eco-retry.rst`) repeated run 024 to the same two violations, routed the named net again and was left with three on it, and was stopped before sign-off. The fix belongs to the strip between the notch edge and its obstruction, and is not built yet.
