@@ -23,7 +23,8 @@ set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] 
                 [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch
 # the routing blockage starts a little inside the notch, so that the rail on
-# the notch edge keeps its via stacks.
+# the notch edge keeps its via stacks. the power grid stage closes the band on
+# M2 to M7 once the stacks are built.
 set keep_off [expr {round(0.3 * $dbu)}]
 set notch_inside [list [expr {[lindex $notch 0] + $keep_off}] [expr {[lindex $notch 1] + $keep_off}] \
                        [lindex $notch 2] [lindex $notch 3]]

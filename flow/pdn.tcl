@@ -144,4 +144,18 @@ foreach name {VDD VSS} {
   check_power_grid -net $name
 }
 
+# the band between the notch edges and the notch's routing blockage
+# (floorplan.tcl) was left free so that the edge rail keeps its via stacks.
+# the router then used it as a channel along the notch, and in the ECO route
+# of runs 024 and 025 it ended M3 via pads 16 nm short of the blockage, one
+# M4 track below it, and kept them there. with the grid built, the band
+# is closed to signals on M2 to M7, from the notch edges on. the stacks' pads
+# that reach into it are fixed shapes, which the router does not check
+# against a blockage; M1 keeps its band for the rail.
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+                [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+foreach name {M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $name] {*}$notch
+}
+
 save_stage 2_4_pdn.odb
