@@ -125,9 +125,8 @@ $(FLOW_RESULTS)/ci_legal.odb: $(FLOW_RESULTS)/3_2_global_place.odb $(PROJECT_ROO
 	$(call run_stage,ci_check,ci_check)
 
 # a constraint that matches nothing shows up as an STA warning while the
-# constraints are read. the libraries' own warnings come before them
-# (STA-1111: the conditions of the clock gates' CLK to GCLK arcs differ
-# between the kit's slow and fast views, which this OpenROAD reports).
+# constraints are read. the libraries' own warnings come before them and
+# are not the constraints' to answer for.
 ci-place: $(FLOW_RESULTS)/ci_legal.odb
 	@$(PROJECT_ROOT)/flow/constraint_warnings.sh $(FLOW_LOGS)/ci_check.log
 	grep "^pass\|^FAIL" $(FLOW_LOGS)/ci_check.log

@@ -150,8 +150,8 @@ foreach name {VDD VSS} {
 # of runs 024 and 025 it ended M3 via pads 16 nm short of the blockage, one
 # M4 track below it, and kept them there. with the grid built, the band
 # is closed to signals on M2 to M7, from the notch edges on. the stacks' pads
-# that reach into it are fixed shapes, which the router does not check
-# against a blockage; M1 keeps its band for the rail.
+# that reach into it are fixed shapes like the blockage, and the routes of
+# run 026 reported nothing between the two; M1 keeps its band for the rail.
 set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
                 [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 foreach name {M2 M3 M4 M5 M6 M7} {

@@ -203,7 +203,12 @@ Other findings
   are read: the clock gates' CLK to GCLK arcs carry other conditions in the
   kit's slow and fast views. Run 023's logs had none. CI's constraint gate
   read the whole log and failed on them (CI at commit 54844ec); it now reads
-  only the part where the constraints are read (commit 31ac2b9).
+  only the part where the constraints are read (commit 31ac2b9). The cause
+  was found later (run 026's record): a trial of the port-reference study,
+  run outside the flow, had written three of the kit's fast-corner
+  sequential libraries over through the platform copy's link to the kit's
+  library folder, without those conditions. The kit was restored before
+  run 028.
 - A killed run's make left a detailed-route session running in a deleted
   checkout, whose absolute results path pointed at the next clone's folder.
   It wrote that folder's ``5_3_route_drc.rpt-*`` reports before it was

@@ -223,3 +223,19 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - 3 router markers after the second route of ``_042729_``; no GDS
      - 13,704 (as 024)
+   * - 026 notch band closed to signals
+     - whole sign-off (fails only on the stale slack row)
+     - +19.1 (sign-off)
+     - 0 (hold 0)
+     - +8.3
+     - 0 (global route)
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,739
+   * - 027 slack row removed
+     - global route (stopped: the kit's fast sequential libraries found edited)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not measured
