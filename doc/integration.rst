@@ -227,7 +227,7 @@ Within each group the pins stand in dictionary order of their names, northwards 
 Metal stack and supply
 ----------------------
 
-The block uses M1 to M7 only, and the routed GDS holds no shape on M8, M9, V7 or V8. The chip has no layer above M7, so the top must route nothing over the L on any layer: the abstract obstructs M1 to M7 over the whole L. The top may place and route in the notch, except in a band of 0.3 um along the notch's two inner edges, where the block's own rails, vias and wires reach up to 0.26 um into the notch (the deepest shape in the GDS of run 021). The abstract obstructs that band too, with one channel for each pin on a notch edge, on the pin's layer and its track, through which the top connects to the pin. Nothing of the top may stand in the band outside those channels.
+The block uses M1 to M7 only, and the routed GDS holds no shape on M8, M9, V7 or V8. The chip has no layer above M7, so the top must route nothing over the L on any layer: the abstract obstructs M1 to M7 over the whole L. The top may place and route in the notch, except in a band of 0.3 um along the notch's two inner edges, where the block's own rails, vias and wires reach up to 0.26 um into the notch (the deepest shape in the GDS of run 021). From run 026 on the block routes no signal in the notch: M2 to M7 are blocked from the notch edges, and signals do not use M1, so only the edge rail and its via stacks' pads reach into the band. The abstract obstructs that band too, with one channel for each pin on a notch edge, on the pin's layer and its track, through which the top connects to the pin. Nothing of the top may stand in the band outside those channels.
 
 VDD and VSS enter only through the M7 bump pins, which are the block's only supply pins. Each rail has 21 bumps on a 50 um grid, VDD at 10 um plus multiples of 50 um in both axes from the block's origin and VSS 25 um further on, and each bump pin is a strip of up to 16 um on an M7 strap of its own rail. The block's static IR-drop budget is 3% of 0.7 V (21 mV) per rail, counted from its bump pins, so the drop in the chip's supply up to the bumps comes on top of it and must be budgeted at the chip level.
 

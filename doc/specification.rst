@@ -516,7 +516,7 @@ Clock gates are instantiated only through ``ssb_clock_gate``, which wraps ``ICGx
 Floorplan and clocking
 ----------------------
 
-The outline is an L in a bounding box of 240 by 240 um, with the link controller in the northeast notch of 0.4 W by 0.4 H (96 by 96 um, from x = 144.0 um and y = 143.9 um). Rows, placement and routing on M1 to M7 are blocked in the notch. ``usb_in`` pins sit on the notch's west inner edge and ``usb_out`` pins on its south inner edge, both on the edges next to the link controller. The drive ports sit on the west edge, drive 0 at the south end to drive 3 at the north end, with the scan pins below drive 0. Both clock pins and both reset pins sit at the inner corner of the L, ``usb_clk`` and ``usb_rst_n`` on the west inner edge and ``core_clk`` and ``core_rst_n`` on the south inner edge, because the inner corner is the outline's most central boundary point.
+The outline is an L in a bounding box of 240 by 240 um, with the link controller in the northeast notch of 0.4 W by 0.4 H (96 by 96 um, from x = 144.0 um and y = 143.9 um). Rows, placement and routing on M1 to M7 are blocked in the notch. The M1 blockage starts 0.3 um inside the notch, so that the rail on its south edge keeps its via stacks, and the power grid stage blocks M2 to M7 from the notch edges once the stacks are built, so that no signal runs in the band between. While that band was open, the router used it as a channel along the notch, and the ECO routes of runs 024 and 025 ended M3 via pads there 16 nm short of the blockage, against the 18 nm spacing; with the band closed, run 026's routes ended with no violation. ``usb_in`` pins sit on the notch's west inner edge and ``usb_out`` pins on its south inner edge, both on the edges next to the link controller. The drive ports sit on the west edge, drive 0 at the south end to drive 3 at the north end, with the scan pins below drive 0. Both clock pins and both reset pins sit at the inner corner of the L, ``usb_clk`` and ``usb_rst_n`` on the west inner edge and ``core_clk`` and ``core_rst_n`` on the south inner edge, because the inner corner is the outline's most central boundary point.
 
 The outline was chosen by three rules. Both rails must keep the same number of bumps under the bump rule below, which no square outline under 236 um allows. The north arm, 0.6 of the width, must hold the drive strip, two bank pairs, the gap between them and the clearance to the notch (24 + 47.44 + 12 + 47.44 + 12 = 142.9 um). Cells and macros must fill at most 48% of the L at placement. Of the outlines from 234 to 240 um, only 240 by 240 um meets all three (run 011). The outline was fixed at RTL freeze, and the locked die-area goal holds it to 57,600 um2.
 
@@ -626,7 +626,7 @@ Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps 
    * - detailed route (``5_3_route``)
      - detailed route on 8 threads; the ECO follows in the same session
    * - ECO (``5_4_eco``)
-     - parasitics extracted with the kit's rules, then the constraints, a buffer for the far pins of any clock leaf over 50 ps, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with the margins below. Only new and resized cells are legalized, the others are locked. The nets of every cell that is new, moved or of another footprint lose their wires, get new global routes, and are routed again by the router of the first detailed route, which keeps its model of the routed design. In a session of its own the router routed the whole design again from its guides over the existing wires, and stopped on a pin without access (DRT-1231) in runs 019, 022 and 023; in the session it kept the wires of 98.1% of the other nets (run 024's trial). Nets named by violations that the route leaves lose their wires and are routed again, twice at the most. The repair and route run again on the new wires' extraction, up to three rounds, until no setup or hold path fails: a first round's route left three memory inputs at -3.9 ps of hold (run 024's trial). If the route in the session stops, or leaves a violation or a signal net without wires, a second session routes every net of the first round's database again, as runs 019 to 023 did, and its log says so; that route's own violations stay for sign-off to count. The slack of every register and memory endpoint is written before and after, split by whether the endpoint's own net was routed again, and ``make eco-wires`` counts the nets whose wires changed.
+     - parasitics extracted with the kit's rules, then the constraints, a buffer for the far pins of any clock leaf over 50 ps, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with the margins below. Only new and resized cells are legalized, the others are locked. The nets of every cell that is new, moved or of another footprint lose their wires, get new global routes, and are routed again by the router of the first detailed route, which keeps its model of the routed design. In a session of its own the router routed the whole design again from its guides over the existing wires, and stopped on a pin without access (DRT-1231) in runs 019, 022 and 023; in the session it kept the wires of 98.1% of the other nets (run 024's trial). Nets named by violations that the route leaves lose their wires and are routed again, twice at the most. The repair and route run again on the new wires' extraction, up to three rounds, until no setup or hold path fails: a first round's route left three memory inputs at -3.9 ps of hold (run 024's trial), and four endpoints at up to -8.4 ps in run 026, where the second round ended at -1.2 ps and the third at +8.3 ps, because the repair gives the nets that it creates no parasitics until they are routed. If the route in the session stops, or leaves a violation or a signal net without wires, a second session routes every net of the first round's database again, as runs 019 to 023 did, and its log says so; that route's own violations stay for sign-off to count. The slack of every register and memory endpoint is written before and after, split by whether the endpoint's own net was routed again, and ``make eco-wires`` counts the nets whose wires changed.
    * - threshold swaps (``5_5_vt``)
      - setup repaired by SLVT swaps alone with a 5 ps margin, then each SLVT cell on a hold path short of 4 ps swapped back to LVT where its setup slack stays over 5 ps. A cell of the other flavour has the same footprint and pins, so no wire changes. The ECO's route of every net moved the worst paths by 10 to 25 ps (runs 021 and 023), and this stage takes up that last move.
    * - final (``6_final``)
