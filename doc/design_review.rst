@@ -51,12 +51,12 @@ Findings of the first review
      - Three bank pairs of 47.44 um take 142.3 um of the north arm's 144 um at a 240 by 240 um box. The 1.7 um left cannot hold the drive strip, the halos and the clearance to the notch.
      - High
      - Two pairs stand on the north edge, and the others are split between one column against the east edge and the south edge between the drive strip and that column. The 6 bank pairs built stand two north, two east and two south.
-     - The macro placement stage at the floorplan (run 011) and the CI floorplan check (macro clearance to the drive strip and the notch, halos, orientation, ``check_placement``). On the final database of run 023 every macro and pin rule passes. Utilization is 46.4% of the L at placement against the starting 48%, and 48.5% after routing, which is reported without a limit.
+     - The macro placement stage at the floorplan (run 011) and the CI floorplan check (macro clearance to the drive strip and the notch, halos, orientation, ``check_placement``). On the final database of run 028 every macro and pin rule passes. Utilization is 46.7% of the L at placement against the starting 48%, and 48.9% after routing, which is reported without a limit.
    * - DR8
      - With the kit's layer resistances and 60 mW, the M6 and M7 mesh drops 1.3% to 2.1% against a 1.2% share. With VDD bumps at 25 um plus multiples of 50 um, the VSS bumps land on the outline and in the notch, VSS keeps 12 bumps against 21, and the mesh alone drops 3.5%.
      - Medium
      - The bump origin gives both rails the same count, with no bump within 5 um of an edge or in the notch. Each bump pin is a 16 um strip on one strap of its own rail. M6 straps are 0.288 um wide and centred on rails of their own net. The 3% limit is split into 2.0% for the mesh, 0.5% for via stacks and rails and 0.5% margin.
-     - ``pdn`` with ``analyze_power_grid`` on the placed database (bump pins as the only sources, macro currents set, both nets, runs 006, 007, 012 and 013), then sign-off's ir check on the routed database with the bump pins as the only supply pins: 2.22% on VDD and 1.64% on VSS at 75.9 mW (run 023, estimates). Split by ``make ir-split``: worst mesh share 1.63% and 1.64%, worst rail and stack share 1.34% and 1.06%, so the rails and stacks exceed their 0.5% share while the whole stays under 3%. The narrow rail stacks of run 023 raised the VDD rail and stack share from 1.19% (run 021).
+     - ``pdn`` with ``analyze_power_grid`` on the placed database (bump pins as the only sources, macro currents set, both nets, runs 006, 007, 012 and 013), then sign-off's ir check on the routed database with the bump pins as the only supply pins: 2.26% on VDD and 1.65% on VSS at 76.0 mW (run 028, estimates). Split by ``make ir-split``: worst mesh share 1.63% and 1.65%, worst rail and stack share 1.38% and 1.22%, so the rails and stacks exceed their 0.5% share while the whole stays under 3%. The narrow rail stacks of run 023 raised the VDD rail and stack share from 1.19% (run 021).
 
 Lesser findings
 ---------------

@@ -5,7 +5,7 @@ The bridge has no layer above M7, so the block's supply grid shares M6 and
 M7 with signal routing. This note gives what the grid and the signals take
 on those layers, the supply bumps and the block's static drop, for the
 chip's floorplan and supply budget. The figures come from the routed block
-of run 023 (commit 4caa3e3) unless a row names another run.
+of run 028 (commit fe3dfda) unless a row names another run.
 
 Grid on M6 and M7
 -----------------
@@ -42,11 +42,11 @@ Signals on M6 and M7
      - Routed signal wire
      - Share of all signal wire
    * - M6
-     - 75.7 mm
+     - 75.5 mm
      - 7.4%
    * - M7
-     - 23.1 mm
-     - 2.3%
+     - 25.0 mm
+     - 2.5%
 
 No gcell overflowed on either layer in the final global route, at the inner
 corner included, where the crossbar buses turn.
@@ -66,7 +66,7 @@ Power and static IR drop
 
 Sign-off's ir check feeds each rail only at its bump pins and loads the grid
 with the power of the sustained full-duplex workload simulated on the final
-netlist at the typical corner: 75.9 mW in run 023, of which 62.1 mW
+netlist at the typical corner: 76.0 mW in run 028, of which 62.1 mW
 in the 16 memories (their Liberty power plus the 1.5 or 0.8 mW that the
 specification adds to each). The same current flows in at VDD and out at
 VSS, so each rail carries the whole power at 0.7 V. The memories have
@@ -81,14 +81,14 @@ typical-only timing and power views, so the figures are estimates.
      - Worst rail and stack share
      - Limit
    * - VDD
-     - 2.22% (15.5 mV)
+     - 2.26% (15.8 mV)
      - 1.63%
-     - 1.34%
+     - 1.38%
      - 3%
    * - VSS
-     - 1.64% (11.5 mV)
-     - 1.64%
-     - 1.06%
+     - 1.65% (11.5 mV)
+     - 1.65%
+     - 1.22%
      - 3%
 
 The split is read from sign-off's voltage file (``make ir-split``). Within

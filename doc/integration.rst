@@ -19,7 +19,7 @@ Clocks
 
 Each clock enters at its port and is buffered inside the block down to every register and memory. The insertion delay below runs from the port's clock edge to the register clock pins, with the ``BUFx4_ASAP7_75t_L`` driver that the block's constraints assume at the port. It is the same in both modes, because scan shift changes no buffer of the tree and every clock gate passes the clock while ``scan_en`` is high. The memories' clock pins are reached later than any register, and the latest clock tree path of each timing view ends at one of them.
 
-The released block is that of run 023, whose tree was rebuilt with balanced clock-gate branches. On sign-off's parasitics its ``core_clk`` pins, memories included, are reached at 282.8 to 374.8 ps at the slow corner, 212.1 to 280.7 ps at the typical corner and 171.5 to 229.8 ps at the fast corner, with mean register arrivals of 306.7, 230.1 and 187.9 ps, and its ``usb_clk`` pins at 148.3 to 177.5 ps at the slow corner. The table below gives the same items for run 021, with the timing views' tree paths.
+The released block is that of run 028, whose tree is built with balanced clock-gate branches as in run 023. On sign-off's parasitics its ``core_clk`` pins, memories included, are reached at 283.2 to 390.6 ps at the slow corner, 213.5 to 294.9 ps at the typical corner and 173.4 to 241.9 ps at the fast corner (``make clock-check``), with mean register arrivals of 308.7, 232.2 and 190.0 ps (sign-off), and its ``usb_clk`` pins at 150.1 to 176.9 ps at the slow corner. The table below gives the same items for run 021, with the timing views' tree paths.
 
 .. list-table:: Clock insertion delay, run 021 (ps)
    :header-rows: 1
@@ -161,7 +161,7 @@ Port budgets
 
 The delays count from the mean clock arrival at the block's registers (the mean column above), not from the clock pins, and the minimum delay is 0 ps on every port. Every input goes to a register and every output comes from one. In the hand-off SDC each delay is written as a number from the clock's ideal edge: the budget plus the clock arrival at the register nearest the mean, its late arrival for ``-max`` and its early arrival for ``-min``, as sign-off takes it.
 
-.. list-table:: Clock arrival added to the port budgets in the hand-off SDC, run 023 (ps, late and early)
+.. list-table:: Clock arrival added to the port budgets in the hand-off SDC, run 028 (ps, late and early)
    :header-rows: 1
 
    * - Clock
@@ -169,13 +169,13 @@ The delays count from the mean clock arrival at the block's registers (the mean 
      - typical
      - fast
    * - ``core_clk``
-     - 330.9 and 282.5
-     - 248.2 and 212.0
-     - 201.7 and 174.2
+     - 331.8 and 285.6
+     - 250.8 and 213.5
+     - 204.8 and 175.1
    * - ``usb_clk``
-     - 181.5 and 151.2
-     - 134.2 and 112.8
-     - 108.0 and 91.6
+     - 180.5 and 150.0
+     - 133.2 and 111.9
+     - 107.3 and 90.8
 
 Pin map
 -------
@@ -280,7 +280,7 @@ Hand-off
    * - ``make_platform.tcl``
      - the technology set-up script that removes M8, M9 and their vias from the kit
 
-The project's own SDC files, which source the sign-off installation's ``sdc.tcl``, are not handed off. ``doc/handoff.rst`` is the one-page note of the M6 and M7 track use and the IR-drop figures. ``make handoff-check`` reads every view back in a fresh session, with a reader other than the script that wrote it (KLayout for the GDS, OpenROAD for the LEF, OpenSTA for the rest), and fails if any read-back fails. Its results on runs 021 and 023 are recorded in ``runs/handoff.rst``.
+The project's own SDC files, which source the sign-off installation's ``sdc.tcl``, are not handed off. ``doc/handoff.rst`` is the one-page note of the M6 and M7 track use and the IR-drop figures. ``make handoff-check`` reads every view back in a fresh session, with a reader other than the script that wrote it (KLayout for the GDS, OpenROAD for the LEF, OpenSTA for the rest), and fails if any read-back fails. Its results on runs 021, 023 and 028 are recorded in ``runs/handoff.rst``.
 
 The timing views are written by OpenSTA's ``write_timing_model`` and are simpler than the block. Their checks at the inputs are written without the block's 5% derates, which the top's derates reach only on delay arcs, so an input's setup and hold slack read from a view is up to 5% of its internal data delay and clock latency better than flat timing (at most 30.8 ps at the slow corner in run 021). A view keeps only the late clock-to-output delay of each output, so hold at an output reads better than flat timing too, by the difference between the late and early analyses of its path (at most 30.0 ps at the slow corner in run 021). The top must keep these margins at the block's ports, or time the block flat from ``ssb.v`` and the SPEF.
 

@@ -1,5 +1,42 @@
-Hand-off views of runs 021 and 023 and their read-back
-======================================================
+Hand-off views of runs 021, 023 and 028 and their read-back
+===========================================================
+
+Run 028
+-------
+
+``make handoff`` wrote the views from the final database of run 026 (13
+minutes), after the hand-off's platform copy had found the kit's fast
+sequential libraries edited and stopped (see run 026's record) and the kit
+had been restored. ``make handoff-check`` read each of them back in fresh
+sessions (7 minutes). Run 028 built the same layout: its final DEF is
+byte-identical to run 026's, and its GDS differs only in the date stamps of
+the library and of its 168 structures. So the views are those of the
+signed-off block, and sign-off's figures in both runs are the same.
+
+.. code-block:: text
+
+   hand-off platform: 9 sequential libraries without the clock arc condition
+   signoff_match: passed
+   gds: passed
+   lef: passed
+   figure func slow setup: 19.1 ps, sign-off 19.1 ps
+   figure func slow hold: 25.1 ps, sign-off 25.1 ps
+   figure shift slow setup: 736.3 ps, sign-off 736.3 ps
+   figure func typical setup: 320.2 ps, sign-off 320.2 ps
+   figure func typical hold: 17.5 ps, sign-off 17.5 ps
+   figure func fast setup: 391.3 ps, sign-off 391.3 ps
+   figure func fast hold: 8.3 ps, sign-off 8.3 ps
+   figure shift fast setup: 976.5 ps, sign-off 976.5 ps
+   liberty_slow: passed (inputs setup: view less flat slack 15.0 to 29.4 ps; outputs setup -3.8 to -1.3 ps)
+   liberty_typical: passed
+   liberty_fast: passed (inputs hold: view less flat slack 5.1 to 14.1 ps)
+
+The netlist, SPEF and SDC of every mode and corner give sign-off's worst
+setup and hold to 0.1 ps. The LEF abstract passed with the notch band now
+closed to the block's signals: the top still gets the notch from 0.3 um
+inside its edges, with a channel across the band for each pin on a notch
+edge. The Liberty views stay optimistic at inputs and at output hold, and
+read output setup up to 3.8 ps pessimistic, as the read-back allows.
 
 Run 023
 -------

@@ -239,3 +239,11 @@ um2 at 6 from run 011 on).
      - not reached
      - not run
      - not measured
+   * - 028 sign-off passes
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +19.1 (sign-off)
+     - 0 (hold 0)
+     - +8.3
+     - 0 (global route)
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,739

@@ -4,29 +4,31 @@
 
 ![Routed block](runs/routed.png)
 
-The routed block of run 023: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
+The routed block of run 028: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
 
 ## Targets and results
 
-The figures come from run 023 (sign-off run at commit 4caa3e3), unless a row says otherwise. Sign-off is `signoff run signoff/ssb.toml`, and its verdict for run 023 is **SIGNOFF OPEN: 27 checks pass and slack is open**.
+The figures come from run 028: `make signoff` in one piece from a fresh clone of commit fe3dfda with an empty `build/`, unless a row says otherwise. Sign-off is `signoff run signoff/ssb.toml`, and its verdict for run 028 is **SIGNOFF PASS: 28 checks pass** (frozen, antenna, rebuilt, levels, faults and record have nothing to judge; the record check wrote `runs/signoff.csv` in this run), and the project's own checks after it all pass. The block is signed off.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup, slow corner, func / shift | >= 0 | +11.3 / +736.5 ps (typical +251.4, fast +336.6 in func) | run 023, sign-off |
-| hold, slow / typical / fast corner (both modes) | >= 0 | +13.3 / +4.8 / -3.0 ps (6 drive-port input paths, 8.9 ps in all) | run 023, sign-off |
-| SLVT share of instances | <= 28% | 12.0% | run 023, `make floorplan-check` |
-| static IR drop per rail | <= 3% | 2.22% VDD (15.5 mV), 1.64% VSS (11.5 mV) at 75.9 mW (estimates) | run 023, sign-off `ir` |
-| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 023, `make floorplan-check` |
-| no shapes on M8, M9, V7, V8 | none | none (6.2 million shapes on M1 to M7) | run 023, `make gds-check` |
-| DRC (kit deck, classes beyond a stock block's), router markers | none | 0 in the 116 windows checked, 0 router markers | run 023, sign-off |
-| LVS | clean | clean | run 023, sign-off |
-| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 023, sign-off `goals` |
-| clock-pin slew, typical corner | <= 60 ps | 41.1 ps | run 023, sign-off `clocks` |
-| slew, capacitance and fanout | within the limits | within them at every corner | run 023, sign-off `electrical` |
-| utilization over the L at placement | <= 48% | 46.4% (48.5% routed, reported only) | run 023, `make floorplan-check-placed` |
-| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 11 | run 023, bench `latency` |
-| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 023, bench `workload` |
-| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 023, bench `workload` |
+| setup, slow corner, func / shift | >= 0 | +19.1 / +736.3 ps, TNS 0 (typical +320.2 / +891.1, fast +391.3 / +976.5) | run 028, sign-off |
+| hold, slow / typical / fast corner (both modes) | >= 0 | +25.1 / +17.5 / +8.3 ps, TNS 0 | run 028, sign-off |
+| SLVT share of instances | <= 28% | 12.2% (12.0% at placement) | run 028, `make floorplan-check` |
+| static IR drop per rail | <= 3% | 2.26% VDD (15.8 mV), 1.65% VSS (11.5 mV) at 76.0 mW (estimates) | run 028, sign-off `ir` |
+| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 028, `make floorplan-check` |
+| no shapes on M8, M9, V7, V8 | none | none (6.19 million shapes on M1 to M7) | run 028, `make gds-check` |
+| DRC (kit deck, classes beyond a stock block's), router markers | none | 0 in the 116 windows checked, 0 router markers | run 028, sign-off |
+| LVS | clean | clean (0 shorts, 0 of 88,494 nets open) | run 028, sign-off |
+| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 028, sign-off `goals` |
+| clock-pin slew, typical corner | <= 60 ps | 42.9 ps | run 028, sign-off `clocks` |
+| slew, capacitance and fanout | within the limits | within them at every corner | run 028, sign-off `electrical` |
+| utilization over the L at placement | <= 48% | 46.7% (48.9% routed, reported only) | run 028, `make floorplan-check-placed` |
+| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 11 | run 028, bench `latency` |
+| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 028, bench `workload` |
+| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 028, bench `workload` |
+
+The clock trees, from `make clock-check` on sign-off's parasitics: core_clk reaches its pins at 283.2 to 390.6 ps at the slow corner (skew 107.4 ps), 213.5 to 294.9 ps at the typical corner (81.4 ps) and 173.4 to 241.9 ps at the fast corner (68.5 ps); usb_clk at 150.1 to 176.9 ps at the slow corner (26.9 ps). The ECO routed 868 nets again in three rounds, and 97.8% of the other nets kept their wires exactly (`make eco-wires`).
 
 Bench figures come from the twelve bench runs, which pass on the RTL and, in sign-off's gatesim, on the synthesized and the final netlist from three random starts and from all ones. Figures that rest on the memories' typical-only views (power, the static drop and every path through a memory) are estimates.
 
@@ -36,11 +38,11 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone ran it in 13 minutes on 15 cores.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone of commit fe3dfda ran it in 15 minutes on 15 cores.
 
     make signoff
 
-rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. The pieces of run 023 add up to about 2 hours and 45 minutes on 15 cores: 25 minutes to the first global route, 9 for the repair on it, 41 for the detailed route, 57 for the ECO with its fallback route, 6 for the threshold swaps, fill and GDS, and about 25 for sign-off. Run 023 did not run in one piece (see its record). Run 024 ran in one piece from a fresh clone as far as the ECO, 2 hours 55 minutes in, and was stopped there (see its record and "Closed and open" below).
+rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. Run 028 ran it in one piece from a fresh clone in 3 hours 15 minutes on 15 cores: 4 minutes to the power grid, 4 for placement, 7 for the clock tree, 3 for the global route, 13 for the repair on it, 51 for the detailed route, 74 for the ECO's three rounds, 5 for the threshold swaps, fill and GDS, 23 for sign-off and 10 for the own checks.
 
 | target | what it does |
 |---|---|
@@ -58,7 +60,7 @@ rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` wh
 
 ## RTL freeze
 
-The RTL is frozen, and no RTL has changed since the freeze. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.4% at placement, against the 48% from which the outline was fixed, and 48.5% after routing, which is reported without a limit.
+The RTL is frozen, and no RTL has changed since the freeze. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.7% at placement in run 028, against the 48% from which the outline was fixed, and 48.9% after routing, which is reported without a limit.
 
 ## Tools
 
@@ -73,9 +75,19 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 - `doc/design_review.rst`: faults found by reviewing the plan, and how each is closed.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv` with the figures of the last whole sign-off run.
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section, and it gives the figures of run 028, whose `make signoff` gave SIGNOFF PASS. `signoff run signoff/ssb.toml --release`, run on run 026's build with this `signoff/pending` and run 026's recorded figures (the same as run 028's), gave SIGNOFF PASS: 29 checks pass, the record check with all 20 recorded figures. The hand-off views under `build/handoff` come from run 026's build as well, whose final DEF is byte-identical to run 028's (their GDS files differ only in date stamps), and `make handoff-check` read each of them back (`runs/handoff.rst`). One row of `signoff/pending` stays open; it is the project's own and does not enter sign-off's verdict:
+
+| row | figure | cause |
+|---|---|---|
+| `unit_ports_small_packets` | 16- and 32-byte packets: drive 0 takes 0.39 and 0.71 beats per cycle and sends 0.36 and 0.60 (bench run `short`) | the append and remove handshakes with the queue manager behind the port |
+
+`make signoff` at the release commit rebuilds this block and compares its main figures with `runs/signoff.csv`, which run 028 wrote.
+
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, and it gives the figures of run 023. Sign-off of run 023 (commit 4caa3e3) gave SIGNOFF OPEN, so the block is not signed off, and `signoff run signoff/ssb.toml --release` on the same build gave SIGNOFF FAIL: 28 checks pass, the record check finds all 20 recorded figures within 2%, and slack fails, since a release allows nothing open. The hand-off views under `build/handoff` come from that build, and `make handoff-check` read each of them back (`runs/handoff.rst`). These rows of `signoff/pending` stay open:
+Release 1.0 gave the figures of run 023. Sign-off of run 023 (commit 4caa3e3) gave SIGNOFF OPEN, so the block was not signed off, and `signoff run signoff/ssb.toml --release` on the same build gave SIGNOFF FAIL: 28 checks pass, the record check finds all 20 recorded figures within 2%, and slack fails, since a release allows nothing open. The hand-off views under `build/handoff` come from that build, and `make handoff-check` read each of them back (`runs/handoff.rst`). These rows of `signoff/pending` stayed open:
 
 | row | figure | cause |
 |---|---|---|
@@ -88,11 +100,12 @@ Release 1.0 is the commit that adds this section, and it gives the figures of ru
 
 Closed in run 023: the V1.S.3 markers (the grid's V1 arrays now carry an M2 end cap), the router marker under a rail stack (stacks of four cuts a layer), the clock-pin slew (41.1 ps at the typical corner, against 105.8 ps in run 021), slew and capacitance, setup in both modes at every corner, and the utilization row, which now judges the placement. The core_clk tree's skew fell from 135 to 92 ps at the slow corner.
 
-Open: hold at the fast corner on 6 drive-port input paths (-3.0 ps), the small-packet rate of the drive ports, and the incremental ECO route, which stopped on a pin without access in three runs, so the ECO routes every net again. The block is **not signed off**.
+Closed since, and shown by run 028:
 
-Since run 023 (run 024, `runs/024-port-references-and-eco-session.rst`):
+- Hold. Every flow stage read its constraints before its parasitics, so the port reference register was chosen on other clock arrivals than sign-off's, 7.6 ps later at the fast corner, and the flow timed the six failing drive-input paths of run 023 at +4.5 ps or more. The stages now read their parasitics first, and in the flow's two-corner sessions `-max` delays count from the slow corner's reference and `-min` delays from the fast corner's (run 024). The delay cells (`HB*`) now serve hold repair only. Run 028 ends at +8.3 ps of hold at the fast corner, and the flow's figure equals sign-off's.
+- The incremental ECO. The ECO repairs and routes in the detailed-route session, whose router keeps its model of the routed design, where a session of its own had stopped on a pin without access (DRT-1231) three times. It routes only the nets of new, moved or resized cells, and repeats on the routed wires while a path fails: run 028 took three rounds (743, 109 and 23 nets), and 97.8% of the other nets kept their wires exactly.
+- The notch band. Runs 024 and 025 (`runs/024-port-references-and-eco-session.rst`, `runs/025-eco-retry.rst`) were stopped in the ECO route on M3 spacing violations against the notch's routing obstruction, in the 0.3 um band that the obstruction left for the via stacks on the notch edge, which the router used as a channel. The power grid stage now closes that band to signals on M2 to M7 once the stacks are built (run 026, `runs/026-notch-band.rst`), and every route of runs 026 and 028 ended with no violation.
 
-- The drive-input hold misses had one cause: every flow stage read its constraints before its parasitics, so the port reference register was chosen on other clock arrivals than sign-off's, 7.6 ps later at the fast corner. The stages now read their parasitics first, and in the flow's two-corner sessions `-max` delays count from the slow corner's reference and `-min` delays from the fast corner's. On run 023's final database the flow then reads sign-off's fast-corner hold exactly (-3.0 ps). No complete run has yet shown the hold closed.
-- The delay cells (`HB*`) serve hold repair only. On run 023's placed database the slack before setup repair went from -441 to -204 ps.
-- The ECO now repairs and routes in the detailed-route session, whose router keeps its model of the routed design. On run 023's databases that route finished with no violation in 19.5 minutes and kept the wires of 98.1% of the untouched nets, where a session of its own had stopped on DRT-1231 three times.
-- Run 024, `make signoff` in one piece from a fresh clone of commit 87b282a, reached +2.7 ps of setup after the detailed route, against -14.6 ps in run 023. Its incremental ECO route and then its fallback route of every net left two to three M3 spacing violations between wires of ECO-placed cells and the notch's routing obstruction, in the 0.3 um strip that the obstruction leaves for the via stacks on the notch edge. The incremental route's check failed on them, the fallback kept them after 50 passes, and the run was stopped, so it gave no sign-off figures. Since then, nets named by violations are routed again in the session, the ECO repeats on the routed wires while a path fails, and the fallback leaves its own violations for sign-off to count. Run 025 (`runs/025-eco-retry.rst`) repeated run 024 to the same two violations, routed the named net again and was left with three on it, and was stopped before sign-off. The fix belongs to the strip between the notch edge and its obstruction, and is not built yet.
+Run 026 (commit bf34517) was the first to pass every slack item; its sign-off failed only because the `ssb:slack` row of `signoff/pending` had nothing left under it, and the row was removed. The same record tells how three of the kit's fast-corner sequential libraries were found edited by an earlier trial run outside the flow (the cause of the STA-1111 warnings from run 024 on), how they were restored, and why run 027 was stopped and run 028 started on the restored kit.
+
+Open: the small-packet rate of the drive ports (the project's own row in `signoff/pending`). The core_clk skew at the slow corner is 107.4 ps in run 028, against 92.0 ps in run 023; sign-off's clock and port-skew items pass.
