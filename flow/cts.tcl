@@ -12,12 +12,11 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 unset_dont_use [get_lib_cells $clock_buffer]
 
 # memory clock pins
-# the tree builder would give the memories a tree of their own, clocked well
-# before the flops around them, and every memory input would need hold
-# buffers. each memory's clock comes from a gate of its own, whose clock pin
-# leaves the net here, so the builder sees neither the gate nor the memory.
-# both are hung on the register tree once it is built.
-set memory_gates {}
+# the tree builder would give an ungated memory a tree of its own, clocked
+# well before the flops around it, and every memory input would need hold
+# buffers. such a memory's clock pins leave the net here and are hung on the
+# register tree once it is built. a gated memory stays behind its gate,
+# which the builder takes as one of its gate pins, like every other gate.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -33,16 +32,13 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    set gate {}
+    set gated 0
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set gate [$driver getInst]
+        set gated 1
       }
     }
-    if {$gate ne ""} {
-      if {[lsearch -exact $memory_gates $gate] < 0} {
-        lappend memory_gates $gate
-      }
+    if {$gated} {
       continue
     }
     set net_name [$net getName]
@@ -53,13 +49,7 @@ foreach inst [$block getInsts] {
     lappend memory_clocks [list $inst $net_name $pins]
   }
 }
-set gate_clocks {}
-foreach gate $memory_gates {
-  set clock_pin [$gate findITerm CLK]
-  lappend gate_clocks [list $gate [[$clock_pin getNet] getName]]
-  $clock_pin disconnect
-}
-puts "memories taken off the tree: [llength $memory_clocks] ungated, [llength $memory_gates] gates"
+puts "ungated memories taken off the tree: [llength $memory_clocks]"
 
 # trees
 # both clocks enter at the inner corner, so each tree grows from there.
@@ -72,6 +62,18 @@ proc span_of {points} {
   set ys [lmap point $points {lindex $point 1}]
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc channel_side {macro iterm width} {
+  global offset
+  lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $offset - $width}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  return [list $x $y]
 }
 
 # small gated branches
@@ -88,11 +90,41 @@ set direct_gate_flops 24
 set direct_gate_span 30.0
 set direct_gates {}
 set skipped_nets {}
+set memory_buffer BUFx12f_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $memory_buffer]
+set offset [expr {round(($macro_halo + 1.0) * 1000)}]
+set memory_leaves {}
+set index 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
+  # memory gates
+  # a memory gate is one of the builder's gate pins, like every other gate,
+  # and drives one leaf buffer on the channel side of its memory's clock
+  # pins. the leaf is sized once the tree is timed, below, so that the
+  # memory is clocked with the registers that feed it at both corners.
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins]} {
+    set macro [[lindex $pins 0] getInst]
+    lassign [channel_side $macro [lindex $pins 0] [$buffer_master getWidth]] x y
+    set leaf_net [insert_clock_buffer $buffer_master memory_$index $net $x $y]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend memory_leaves [list [$block findInst clkbuf_memory_$index] $macro $pins]
+    lappend skipped_nets [$net getName] [$leaf_net getName]
+    puts "[$macro getName] gated by [$inst getName], leaf clkbuf_memory_$index"
+    incr index
+    continue
+  }
   set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -241,9 +273,6 @@ foreach inst [$block getInsts] {
 # from the net that feeds the nearest register leaf, so that it is clocked
 # with the flops of that leaf and drives no long wire. the buffer starts on
 # the channel side of the pin edge and is legalized below.
-set memory_buffer BUFx12f_ASAP7_75t_L
-set buffer_master [[ord::get_db] findMaster $memory_buffer]
-set offset [expr {round(($macro_halo + 1.0) * 1000)}]
 
 proc nearest_leaf {origin x y} {
   global leaves
@@ -267,19 +296,6 @@ proc nearest_leaf {origin x y} {
   return [list $best $best_distance]
 }
 
-proc channel_side {macro iterm width} {
-  global offset
-  lassign [$iterm getAvgXY] found x y
-  set box [$macro getBBox]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $offset - $width}]
-  } else {
-    set x [expr {[$box xMax] + $offset}]
-  }
-  return [list $x $y]
-}
-
-set index 0
 foreach entry $memory_clocks {
   lassign $entry macro net_name pins
   set origin [clock_origin [$block findNet $net_name]]
@@ -293,37 +309,6 @@ foreach entry $memory_clocks {
   incr index
 }
 
-# memory gates
-# a gate stands one level above the register leaves: its clock pin is fed
-# from the net that feeds the parent of the nearest register leaf, and the
-# leaf buffer after it is sized once the tree is timed, below, so that gate
-# and leaf together match the register leaf beside it.
-set memory_leaves {}
-foreach entry $gate_clocks {
-  lassign $entry gate net_name
-  set origin [clock_origin [$block findNet $net_name]]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set pins [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set macro [[lindex $pins 0] getInst]
-  lassign [channel_side $macro [lindex $pins 0] [$buffer_master getWidth]] x y
-  lassign [nearest_leaf $origin $x $y] best best_distance
-  set feed [[$best findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  [$gate findITerm CLK] connect $feed
-  set net [insert_clock_buffer $buffer_master memory_$index $gated_net $x $y]
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend memory_leaves [list [$block findInst clkbuf_memory_$index] $best $pins]
-  puts [format "%s gated by %s, fed above %s, %.1f um from it" [$macro getName] [$gate getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
-  incr index
-}
 global_connect
 
 # the constraints again, now with propagated clocks and the port delays
@@ -363,6 +348,45 @@ proc gated_flops {net} {
   }
   return $flops
 }
+
+# leaf sizes
+# the builder drives every leaf with its one buffer, BUFx12f, whatever the
+# load: most of its leaves drive 7 to 10 registers. each buffer that drives
+# only registers takes the smallest size that keeps its output slew within
+# the tree's 50 ps at the slow corner, with 5 ps to spare. leaves are
+# routed on the lower layers, so their wires are estimated as M3 here,
+# whose resistance is that of M2 and M3 (the trunks stay on M5).
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+set leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_memory* [$inst getName]]} {
+    continue
+  }
+  set only_flops 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set only_flops 0
+    }
+  }
+  if {!$only_flops} {
+    continue
+  }
+  set output [get_pins [$inst getName]/Y]
+  foreach size $leaf_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    if {[get_property $output slew_max] <= 45.0} {
+      break
+    }
+  }
+  dict incr leaf_masters $size
+}
+dict for {size count} $leaf_masters {
+  puts "figure leaves of $size: $count"
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set free_arrivals {}
 set gates {}
@@ -430,30 +454,73 @@ puts "figure gated branches balanced: $balanced gates, $inserted buffers"
 
 # memory leaf sizes
 # each gated memory's leaf takes the size that brings its clock pins closest
-# to the mean arrival at the flops of the register leaf beside it.
-set memory_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# to the mean clock arrival of the registers that feed the memory's inputs,
+# at both corners: the larger of the two errors is the one made small. run
+# 031's leaves, sized at the slow corner alone, left bank pairs 3 and 4
+# clocked late at the fast one.
+proc pin_arrival_min {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_min_rise]
+}
+# the registers whose outputs reach a macro's inputs through logic
+proc launching_flops {macro} {
+  set launch {}
+  set seen [dict create]
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        lappend launch [$inst findITerm CLK]
+      } elseif {![$master isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $launch
+}
+set memory_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 estimate_parasitics -placement
 foreach entry $memory_leaves {
-  lassign $entry leaf register_leaf pins
-  set flops [lmap iterm [[[$register_leaf findITerm Y] getNet] getITerms] {
-    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
-  }]
-  set target [expr {[tcl::mathop::+ {*}[lmap iterm $flops {pin_arrival $iterm}]] / [llength $flops]}]
+  lassign $entry leaf macro pins
+  set launch [launching_flops $macro]
+  set target_max [expr {[tcl::mathop::+ {*}[lmap iterm $launch {pin_arrival $iterm}]] / double([llength $launch])}]
+  set target_min [expr {[tcl::mathop::+ {*}[lmap iterm $launch {pin_arrival_min $iterm}]] / double([llength $launch])}]
   set best_size {}
   set best_error {}
   foreach size $memory_leaf_sizes {
     $leaf swapMaster [[ord::get_db] findMaster $size]
-    set arrival [tcl::mathfunc::max {*}[lmap iterm $pins {pin_arrival $iterm}]]
-    set error [expr {abs($arrival - $target)}]
+    set late [tcl::mathfunc::max {*}[lmap iterm $pins {pin_arrival $iterm}]]
+    set early [tcl::mathfunc::max {*}[lmap iterm $pins {pin_arrival_min $iterm}]]
+    set error [expr {max(abs($late - $target_max), abs($early - $target_min))}]
     if {$best_size eq "" || $error < $best_error} {
       set best_size $size
       set best_error $error
-      set best_arrival $arrival
+      set best [list $late $target_max $early $target_min]
     }
   }
   $leaf swapMaster [[ord::get_db] findMaster $best_size]
-  puts [format "%s: %s, memory clock %.1f ps against %.1f ps at the register leaf" \
-    [[[lindex $pins 0] getInst] getName] $best_size $best_arrival $target]
+  puts [format "%s: %s, memory clock %.1f ps against %.1f ps slow, %.1f against %.1f ps fast, %d launching registers" \
+    [$macro getName] $best_size {*}$best [llength $launch]]
 }
 
 # scan chains in tree order

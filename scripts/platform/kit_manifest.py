@@ -125,14 +125,19 @@ def check(root):
     return 0
 
 
-parser = argparse.ArgumentParser(description="SHA-256 manifest of the installed kit")
-modes = parser.add_subparsers(dest="mode", required=True)
-modes.add_parser("write", help=f"hash the kit into {SHOWN}")
-checking = modes.add_parser("check", help=f"hash the kit again and compare it with {SHOWN}")
-checking.add_argument("--root", help=f"read {KIT_TREE} from this folder instead, for a copy")
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="SHA-256 manifest of the installed kit")
+    modes = parser.add_subparsers(dest="mode", required=True)
+    modes.add_parser("write", help=f"hash the kit into {SHOWN}")
+    checking = modes.add_parser("check", help=f"hash the kit again and compare it with {SHOWN}")
+    checking.add_argument("--root", help=f"read {KIT_TREE} from this folder instead, for a copy")
+    arguments = parser.parse_args()
 
-if arguments.mode == "write":
-    write()
-else:
-    sys.exit(check(os.path.abspath(arguments.root) if arguments.root else None))
+    if arguments.mode == "write":
+        write()
+    else:
+        sys.exit(check(os.path.abspath(arguments.root) if arguments.root else None))
+
+
+if __name__ == "__main__":
+    main()

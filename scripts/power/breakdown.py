@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
-import hashlib
 import json
 import re
 import sys
@@ -10,6 +9,9 @@ import time
 import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "platform"))
+from kit_manifest import digest  # noqa: E402
 
 PROJECT_ROOT = Path(__file__).resolve().parents[2]
 HOLD_NAME = re.compile(r"hold\d+")
@@ -34,14 +36,6 @@ def read_text(path):
     opener = gzip.open if str(path).endswith(".gz") else open
     with opener(path, "rt", encoding="latin-1") as handle:
         return handle.read()
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 # liberty
