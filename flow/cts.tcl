@@ -77,7 +77,7 @@ proc channel_side {macro iterm width} {
 }
 
 # small gated branches
-# a gate with up to 32 registers within 30 um drives them itself, sized
+# a gate with a few registers close together drives them itself, sized
 # below once the tree is timed, instead of growing a tree of its own. the
 # builder's dummy loads are left out, since they only load the leaves. the
 # builder treats the gates' clock pins as macro pins, in clusters of 4
@@ -86,7 +86,7 @@ proc channel_side {macro iterm width} {
 # the 1,875 hold buffers of the tree stage away (run 031's placement).
 # clusters of 30 stop the builder on an assertion where all of usb_clk's
 # 24 gates fit in one.
-set direct_gate_flops 32
+set direct_gate_flops 24
 set direct_gate_span 30.0
 set direct_gates {}
 set skipped_nets {}
@@ -144,157 +144,6 @@ set_cts_config -skip_nets $skipped_nets
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -macro_clustering_size 10 -macro_clustering_max_diameter 50
-
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# leaf merging
-# below each gate the builder grows an H-tree whose leaves drive 7 to 10
-# registers each (1,410 such leaves below 183 gates on run 031's
-# placement), since it halves a branch until each part holds fewer than 15
-# sinks. a buffer whose loads are all leaves has their registers cut again
-# into leaves of at most 48 registers within 40 um, each driven by one of
-# its old leaf buffers moved to the centre of its registers, and the leaf
-# buffers left over are removed. the levels above stay as the builder
-# balanced them, and the leaves are sized to their new loads below. on run
-# 031's placement this took 1,867 leaves down to 626 (32 within 30 um:
-# 764), and the tree stage from 2,682 clock buffers to 1,162 together with
-# the removal of the gates' root buffers below.
-set merge_flops 48
-set merge_span 40.0
-
-proc centre_of {points} {
-  set count [llength $points]
-  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
-    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]]
-}
-
-# items are {x y iterm}. a group larger than limit, or wider than span, is
-# cut along its longer side into parts in proportion to the leaves each needs
-proc cut_groups {items limit span} {
-  set count [llength $items]
-  lassign [span_of $items] span_x span_y
-  set parts [expr {($count + $limit - 1) / $limit}]
-  if {$parts <= 1} {
-    if {max($span_x, $span_y) <= $span || $count == 1} {
-      return [list $items]
-    }
-    set parts 2
-  }
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set ordered [lsort -integer -index $axis $items]
-  set cut [expr {max(1, round($count * ($parts / 2) / double($parts)))}]
-  return [concat [cut_groups [lrange $ordered 0 [expr {$cut - 1}]] $limit $span] \
-    [cut_groups [lrange $ordered $cut end] $limit $span]]
-}
-
-# the registers' clock pins on a leaf buffer's net, or nothing if it drives
-# anything else
-proc leaf_flop_pins {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return {}
-  }
-  set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      return {}
-    }
-    lappend pins $iterm
-  }
-  return $pins
-}
-
-set leaves_before 0
-set empty_nets {}
-set leaves_after 0
-set parents {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    lappend parents $inst
-  }
-}
-set destroyed [dict create]
-foreach parent $parents {
-  if {[dict exists $destroyed $parent]} {
-    continue
-  }
-  set children {}
-  set flops {}
-  set mergeable 1
-  foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pins [leaf_flop_pins [$iterm getInst]]
-    if {![llength $pins]} {
-      set mergeable 0
-      break
-    }
-    lappend children [$iterm getInst]
-    lappend flops {*}$pins
-  }
-  if {!$mergeable || [llength $children] < 2} {
-    continue
-  }
-  set items [lmap iterm $flops {list {*}[lrange [$iterm getAvgXY] 1 2] $iterm}]
-  set groups [cut_groups $items $merge_flops [expr {$merge_span * $dbu}]]
-  if {[llength $groups] >= [llength $children]} {
-    continue
-  }
-  incr leaves_before [llength $children]
-  incr leaves_after [llength $groups]
-  foreach group $groups leaf [lrange $children 0 [expr {[llength $groups] - 1}]] {
-    lassign [centre_of $group] x y
-    $leaf setLocation $x $y
-    set net [[$leaf findITerm Y] getNet]
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  foreach leaf [lrange $children [llength $groups] end] {
-    lappend empty_nets [[$leaf findITerm Y] getNet]
-    dict set destroyed $leaf 1
-    odb::dbInst_destroy $leaf
-  }
-}
-puts "figure leaves merged: $leaves_before into $leaves_after"
-foreach net $empty_nets {
-  odb::dbNet_destroy $net
-}
-
-# gate roots
-# the builder puts a root buffer right beside every gate whose branch it
-# grows, and the gate drives nothing else: 238 BUFx12f on run 031's
-# placement. the gate drives the branch itself, and is sized to its load
-# below with the others.
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set root [[lindex $loads 0] getInst]
-  if {![string match clkbuf_0_* [$root getName]]} {
-    continue
-  }
-  set root_net [[$root findITerm Y] getNet]
-  set moved [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $root_net
-  foreach iterm $moved {
-    $iterm connect $net
-  }
-  lappend root_gates $inst
-}
-puts "figure gate root buffers removed: [llength $root_gates]"
 
 # long leaves
 # a gated branch with a few registers spread along the die gets a single
@@ -561,7 +410,7 @@ puts [format "figure free core_clk registers: %d, median arrival %.1f ps" [lleng
 # keeps its output slew within the tree's 50 ps at the slow corner
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set resized 0
-foreach gate [concat $direct_gates $root_gates] {
+foreach gate $direct_gates {
   set output [get_pins [$gate getName]/GCLK]
   foreach size $gate_sizes {
     $gate swapMaster [[ord::get_db] findMaster $size]
@@ -573,17 +422,12 @@ foreach gate [concat $direct_gates $root_gates] {
     incr resized
   }
 }
-puts "figure gates resized: $resized of [expr {[llength $direct_gates] + [llength $root_gates]}]"
+puts "figure direct gates resized: $resized of [llength $direct_gates]"
 
-# early gates get delay in front of their clock pins, since each drives one
-# clock pin. one delay cell serves where one comes within 10 ps of the
-# target with its output slew within the tree's 45 ps; a chain of small
-# buffers serves the rest, as in run 031 (218 BUFx4f for 128 gates).
+# early gates get small delay buffers, since each drives one clock pin
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set balanced 0
 set inserted 0
-set single 0
 foreach gate $gates {
   set flops [gated_flops [[$gate findITerm GCLK] getNet]]
   if {![llength $flops]} {
@@ -598,92 +442,15 @@ foreach gate $gates {
   set net [$clock_pin getNet]
   $clock_pin disconnect
   lassign [$gate getLocation] x y
-  set pad_net [insert_clock_buffer $buffer_master balance_${balanced}_0 $net $x $y]
-  set pad [[ord::get_db_block] findInst clkbuf_balance_${balanced}_0]
-  $clock_pin connect $pad_net
-  set best {}
-  set best_error {}
-  foreach cell $delay_cells {
-    $pad swapMaster [[ord::get_db] findMaster $cell]
-    set new_mean [expr {[tcl::mathop::+ {*}[lmap iterm $flops {pin_arrival $iterm}]] / [llength $flops]}]
-    set error [expr {abs($new_mean - $target)}]
-    if {[get_property [get_pins [$pad getName]/Y] slew_max] <= 45.0 && ($best eq "" || $error < $best_error)} {
-      set best $cell
-      set best_error $error
-    }
+  for {set index 0} {$index < $count} {incr index} {
+    set net [insert_clock_buffer $buffer_master balance_${balanced}_$index $net $x $y]
+    incr inserted
   }
-  incr inserted
-  if {$best ne "" && $best_error <= 10.0} {
-    $pad swapMaster [[ord::get_db] findMaster $best]
-    incr single
-  } else {
-    $pad swapMaster $buffer_master
-    $clock_pin disconnect
-    set net $pad_net
-    for {set index 1} {$index < $count} {incr index} {
-      set net [insert_clock_buffer $buffer_master balance_${balanced}_$index $net $x $y]
-      incr inserted
-    }
-    $clock_pin connect $net
-    set best "[expr {$count}] BUFx4f"
-  }
-  puts [format "%s: %d registers at %.1f ps on average, %s" [$gate getName] [llength $flops] $mean $best]
+  $clock_pin connect $net
+  puts [format "%s: %d registers at %.1f ps on average, %d buffers" [$gate getName] [llength $flops] $mean $count]
   incr balanced
 }
-puts "figure gated branches balanced: $balanced gates, $inserted cells, $single of them by one delay cell"
-
-# late gates
-# a gate whose registers arrive on average more than 15 ps after the target
-# cannot be delayed into place: the buffers below it and the gate itself take
-# the larger sizes that bring the mean closest to the target.
-proc gate_leaves {net} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set inst [$iterm getInst]
-      lappend leaves $inst {*}[gate_leaves [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $leaves
-}
-set late_leaf_sizes {{} BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sped 0
-foreach gate $gates {
-  set flops [gated_flops [[$gate findITerm GCLK] getNet]]
-  if {![llength $flops]} {
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap iterm $flops {pin_arrival $iterm}]] / [llength $flops]}]
-  if {$mean <= $target + 15.0} {
-    continue
-  }
-  set leaves [gate_leaves [[$gate findITerm GCLK] getNet]]
-  set old_leaves [lmap leaf $leaves {[$leaf getMaster] getName}]
-  set old_gate [[$gate getMaster] getName]
-  set start [lsearch -exact $gate_sizes $old_gate]
-  set best [list $old_gate {} $mean]
-  foreach gate_size [lrange $gate_sizes [expr {max($start, 0)}] end] {
-    $gate swapMaster [[ord::get_db] findMaster $gate_size]
-    foreach leaf_size $late_leaf_sizes {
-      foreach leaf $leaves old $old_leaves {
-        $leaf swapMaster [[ord::get_db] findMaster [expr {$leaf_size eq "" ? $old : $leaf_size}]]
-      }
-      set new_mean [expr {[tcl::mathop::+ {*}[lmap iterm $flops {pin_arrival $iterm}]] / [llength $flops]}]
-      if {abs($new_mean - $target) < abs([lindex $best 2] - $target)} {
-        set best [list $gate_size $leaf_size $new_mean]
-      }
-    }
-  }
-  lassign $best gate_size leaf_size new_mean
-  $gate swapMaster [[ord::get_db] findMaster $gate_size]
-  foreach leaf $leaves old $old_leaves {
-    $leaf swapMaster [[ord::get_db] findMaster [expr {$leaf_size eq "" ? $old : $leaf_size}]]
-  }
-  puts [format "%s: %d registers at %.1f ps on average, now %.1f ps (%s, leaves %s)" [$gate getName] \
-    [llength $flops] $mean $new_mean $gate_size [expr {$leaf_size eq "" ? "kept" : $leaf_size}]]
-  incr sped
-}
-puts "figure late gates sped up: $sped"
+puts "figure gated branches balanced: $balanced gates, $inserted buffers"
 
 # memory leaf sizes
 # each gated memory's leaf takes the size that brings its clock pins closest
