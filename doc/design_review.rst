@@ -229,8 +229,8 @@ The plan for recovering power at the clock after release 1.1 (the tree, register
    * - P2
      - Memory gates at the latest core_clk sinks (391 ps at the slow corner against a register mean of 309 ps), outside the steps that place the memory leaves and balance gated branches.
      - High
-     - Each memory gate is fed one level above the register leaves, from the net that feeds the parent of the nearest register leaf, and its leaf buffer is sized so that gate and leaf together match that register leaf.
-     - ``make clock-check``, which reports the memory pins' arrival against the registers' mean at every corner
+     - Each memory gate is one of the tree builder's gate pins, and drives one leaf beside its memory, sized so that the memory is clocked with the registers that feed it at both corners (run 033). Feeding the gate one level above the register leaves (run 031) left it on a long feed net that the ECO buffered again in each round, and hold failed at two bank pairs.
+     - ``make clock-check``, which reports the memory pins' arrival against the registers' mean at every corner (run 033: 32.2 ps before to 42.8 ps after at the slow corner, 18.5 before to 23.5 after at the fast one); sign-off's hold items, all passing in run 033
    * - P3
      - Enable duty is not in the power file: a free-running flop draws the same clock-pin power whatever its enable does.
      - Medium

@@ -592,7 +592,9 @@ The tree is built to a slew of 50 ps at the slow corner (``configure_cts_charact
 
 The memories' clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own, clocked well before the flops around them, and every memory input would then need hold buffers. Afterwards each memory gets a ``BUFx12f`` leaf buffer of its own beside its clock pins, fed from the net that feeds the nearest register leaf of the same clock, so that the memory is clocked at the depth of that leaf's flops. Joining the memories to the nearest register leaf net instead made them the latest sinks of the block (406 ps at the slow corner, against 246 ps for the earliest register, run 013). A ``BUFx4f`` leaf, used in runs 018 to 021, drove the clock pins to 63 ps of slew (122 ps on the two-pin next-pointer tables) and clocked the memories 35 to 75 ps after the registers' median (run 022).
 
-A gated memory's gate is taken off the clock net in the same way, with its memories behind it. After the tree the gate is fed one level above the register leaves, from the net that feeds the parent of the nearest register leaf, and drives a leaf buffer beside the memory's clock pins. The leaf's size (``BUFx2`` to ``BUFx12f``) is chosen once the tree is timed, so that gate and leaf together bring the memory's clock pins closest to the mean arrival at the flops of that register leaf.
+A gated memory's gate stays on the clock net and is one of the tree builder's gate pins, like every other clock gate, and drives one leaf buffer beside its memory's clock pins. The leaf's size (``BUFx2`` to ``BUFx16f``) is chosen once the tree is timed: of the slow-corner and fast-corner differences between the memory's clock pins and the mean arrival at the registers that feed the memory's inputs, the larger is made the smallest. Up to run 031 the gate was taken off the net and fed one level above the register leaves, from the net that fed the parent of the nearest register leaf; the bank pairs' gates then hung 15 to 70 um from that net, each ECO round's clock-slew repair buffered the net again, and hold at the fast corner failed at bank pairs 3 and 4 (run 031).
+
+After the tree, every buffer that drives only registers takes the smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` that keeps its output within 45 ps of slew at the slow corner, with its wires estimated as M3, on which leaves are routed (1,850 of them ``BUFx4f`` in run 033).
 
 The tree builder balances the clock gates among themselves but not the trees below them against the free registers. Gated registers therefore came out up to 150 ps before the free ones, and every setup miss of run 021 was a path from a free register in the scheduler into a gated credit register clocked 80 ps earlier. After the tree, each ``core_clk`` gate whose registers arrive on average more than one buffer delay (20 ps) before the free registers' median gets that many ``BUFx4f`` in front of its clock pin (``BUFx12f`` up to release 1.1; a delay buffer drives one clock pin). A gate with at most 24 registers within 30 um drives them itself, without a tree of its own, and takes the smallest size (``ICGx2`` to ``ICGx8DC``) that keeps its output within 45 ps of slew at the slow corner. The builder's dummy loads are left out.
 

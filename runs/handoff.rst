@@ -1,5 +1,37 @@
-Hand-off views of runs 021, 023, 028 and 031 and their read-back
-================================================================
+Hand-off views of runs 021, 023, 028, 031 and 033 and their read-back
+=====================================================================
+
+Run 033
+-------
+
+``make handoff`` wrote the views from run 033's final database (15 minutes,
+beside a sign-off run), the build of release 1.2, which is not signed off
+(the goals for hold at the fast corner and for clock skew stay open; every
+slack item passes). Each corner's views are written in an openroad session
+of its own. ``make handoff-check`` read each of them back in fresh sessions
+(7 minutes), and every read-back passed.
+
+.. code-block:: text
+
+   signoff_match: passed
+   gds: passed
+   lef: passed
+   figure func slow setup: 11.4 ps, sign-off 11.4 ps
+   figure func slow hold: 19.1 ps, sign-off 19.1 ps
+   figure shift slow setup: 747.6 ps, sign-off 747.6 ps
+   figure func typical setup: 321.3 ps, sign-off 321.3 ps
+   figure func typical hold: 12.4 ps, sign-off 12.4 ps
+   figure func fast setup: 400.5 ps, sign-off 400.5 ps
+   figure func fast hold: 4.2 ps, sign-off 4.2 ps
+   figure shift fast setup: 978.9 ps, sign-off 978.9 ps
+   liberty_slow: passed (inputs setup: view less flat slack 15.5 to 31.1 ps; outputs setup -3.7 to -1.6 ps)
+   liberty_typical: passed (inputs hold: view less flat slack 6.4 to 17.8 ps)
+   liberty_fast: passed (inputs hold: view less flat slack 4.7 to 14.8 ps)
+
+The netlist, SPEF and SDC of every mode and corner give sign-off's worst
+setup and hold to 0.1 ps. The fast Liberty view's input hold margins
+against the flat netlist (4.7 to 14.8 ps) are the smallest of the three
+views, each of which was written with its corner alone loaded.
 
 Run 031
 -------

@@ -279,3 +279,19 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - not run
      - not read
+   * - 033 memory gates in the tree, leaves sized to load
+     - whole sign-off, SIGNOFF FAIL (stale hold rows in pending; goals open on hold and skew)
+     - +11.4 (sign-off)
+     - 0
+     - +4.2
+     - 0 (global route)
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,374
+   * - 034 merged leaves, gate roots removed
+     - ECO fallback route, stopped
+     - +22.0 (global route, after repair)
+     - 0
+     - -3.4
+     - 0 (global route)
+     - not run
+     - not read
