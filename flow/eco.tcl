@@ -20,16 +20,27 @@ proc footprint {master_name} {
   return $base
 }
 
-# the worst slack of every path group: setup at the slow corner, hold at both
-proc eco_worst_slack {} {
-  set worst 1e9
+# the worst setup slack at the slow corner and the worst hold slack at both
+proc eco_worst_slacks {} {
+  set setup 1e9
+  set hold 1e9
   foreach {corner check} {slow max slow min fast min} {
     foreach path [find_timing_paths -path_delay $check -corner $corner] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+      if {$check eq "max"} {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      } else {
+        set hold [expr {min($hold, [get_property $path slack])}]
+      }
     }
   }
-  return $worst
+  return [list $setup $hold]
 }
+
+# the hold goal of the specification's release 1.2 targets: at least 8.3 ps
+# at the fast corner. a round whose routed hold falls short of it is
+# followed by another. in run 033, sign-off's hold came out 1.9 ps above
+# the ECO's own figure on the same wires.
+set eco_hold_goal 8.3
 
 # rounds of repair and incremental route
 # the route moves what the repair could only estimate: on run 023's routed
@@ -39,6 +50,7 @@ proc eco_worst_slack {} {
 # path fails.
 set eco_rounds 3
 set all_touched [dict create]
+set routed_spef $results/5_3_route.spef
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # instances before the repair
   set before [dict create]
@@ -61,6 +73,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set clock_fixes 0
+  set clock_nets {}
   dict for {net_name iterms} $slow_pins {
     set net [$block findNet $net_name]
     set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
@@ -71,10 +84,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $iterm disconnect
       $iterm connect $far_net
     }
+    lappend clock_nets $net_name [$far_net getName]
     puts "$net_name: [llength $iterms] clock pins over $clock_slew_target ps, buffer clkbuf_eco${round}_$clock_fixes"
     incr clock_fixes
   }
   puts "figure eco round $round clock buffers: $clock_fixes"
+
+  # parasitics of the nets that the round changes
+  # the routed nets keep their extracted parasitics. up to run 033 the
+  # repair had no estimate to fall back on (EST-0027), so a net that it split
+  # kept the parasitics of its old routed wire: on run 033's routed database,
+  # repair_design buffered the 23.5 fF output of
+  # u_burst_packer.u_reader.remove_stream[4], the hold repair still saw the
+  # old load, and after the route the path to
+  # u_queue_manager.issue_operation[24] had 2.3 ps of hold at the fast
+  # corner, 43.8 before the round. a replay of that round with the steps
+  # below gave the path 7.5 ps after repair_design, which the hold repair
+  # then saw. every net is estimated from the placement first, which makes
+  # that estimate the source for the nets that the repair changes; the
+  # extracted parasitics then replace it on the routed nets, and the clock
+  # leaves split above are estimated again. the leaves are routed on M2 and
+  # M3, so clock wires are estimated as M3, as in the tree stage's leaf
+  # sizes.
+  set_wire_rc -clock -layer M3
+  estimate_parasitics -placement
+  read_routed_parasitics $routed_spef
+  foreach name $clock_nets {
+    set nets [get_nets $name]
+    if {[llength $nets] != 1} {
+      error "ECO: clock net $name not found in the timing graph"
+    }
+    est::estimate_parasitic_net $nets
+  }
 
   # repair
   # slew and capacitance with the margins of the earlier stages, then setup and
@@ -153,9 +194,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # extracted wires
   source flow/eco_route.tcl
 
-  set worst [eco_worst_slack]
-  puts [format "figure eco round %d: worst setup or hold slack %.1f ps" $round $worst]
-  if {$worst >= 0} {
+  set routed_spef $results/5_4_eco.spef
+  lassign [eco_worst_slacks] setup hold
+  puts [format "figure eco round %d: worst setup slack %.1f ps, worst hold slack %.1f ps (goal %.1f)" \
+    $round $setup $hold $eco_hold_goal]
+  if {$setup >= 0 && $hold >= $eco_hold_goal} {
     break
   }
 }
