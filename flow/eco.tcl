@@ -58,6 +58,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # the round's changes from here on are made inside the incremental global
+  # route, which routes every net that they touch. a clock net that the
+  # round created before it started got no global route unless its buffer
+  # moved later: in run 036's first round, 2 of the 13 new clock leaves had
+  # no guides, the detailed route left them without wires, and the stage
+  # failed. on run 033's routed database, of 3 leaves split before the start
+  # one had no guides, and of 3 split after it none.
+  global_route -start_incremental
+
   # clock pins over the tree's slew target
   # a leaf whose far pins are slow on the routed wires gets a buffer at the
   # centre of those pins, fed from the leaf. the target is the tree's own
@@ -122,7 +131,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # hold. buffering moves are left out of the setup repair, because they
   # rebuild trees from the global routes and stopped on routed nets
   # (RSZ-0074).
-  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup,swap
   repair_hold 10
@@ -186,6 +194,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the global routes of the touched nets. the first round's database is the
   # one that the fallback starts from.
   global_route -end_incremental -congestion_report_file $results/5_4_congestion.rpt
+  set unguided {}
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided]} {
+    error "ECO: [llength $unguided] nets to route again have no global route, such as [lrange $unguided 0 4]"
+  }
   if {$round == 1} {
     save_stage 5_4_repaired.odb
   }
