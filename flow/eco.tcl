@@ -193,7 +193,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # the global routes of the touched nets. the first round's database is the
   # one that the fallback starts from.
-  global_route -end_incremental -congestion_report_file $results/5_4_congestion.rpt
+  # no congestion report: in run 035 the second round's call wrote its
+  # report to a file with a garbled name in the working folder
+  global_route -end_incremental
   set unguided {}
   dict for {name net} $touched {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {

@@ -23,8 +23,11 @@ ORFS_MAKE = $(MAKE) -f $(ORFS_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# the routing stages run on more threads. results repeat exactly only at the
-# same thread count, so both counts are fixed here.
+# the routing stages run on more threads. results repeat only at the same
+# thread count, so both counts are fixed here. even so, they do not always
+# repeat exactly: from the same inputs, the tree stage's legalization
+# mirrored 33,579 instances in run 033 and 33,580 in run 035, and the global
+# routes of the two runs differ from there.
 ROUTE_CORES = 8
 
 OPENROAD_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_COPY=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
