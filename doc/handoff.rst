@@ -5,9 +5,9 @@ The bridge has no layer above M7, so the block's supply grid shares M6 and
 M7 with signal routing. This note gives what the grid and the signals take
 on those layers, the supply bumps and the block's static drop, for the
 chip's floorplan and supply budget. The figures come from the routed block
-of run 033 (commit 847333f, release 1.2, not signed off: the goals for
-hold at the fast corner and for clock skew stay open, while every slack
-item passes) unless a row names another run. Release 1.1's block (run 028) had the same grid and 2.26% and 1.65% of
+of run 035 (commit c5595f6, release 1.2, not signed off: the goal for
+clock skew stays open, while every slack item and the hold goal pass)
+unless a row names another run. Release 1.1's block (run 028) had the same grid and 2.26% and 1.65% of
 drop at 76.0 mW.
 
 Grid on M6 and M7
@@ -69,7 +69,7 @@ Power and static IR drop
 
 Sign-off's ir check feeds each rail only at its bump pins and loads the grid
 with the power of the sustained full-duplex workload simulated on the final
-netlist at the typical corner: 35.2 mW in run 033, of which 27.0 mW
+netlist at the typical corner: 35.2 mW in run 035, of which 27.0 mW
 in the 16 memories (their Liberty power plus the 1.5 or 0.8 mW that the
 specification adds to each). The same current flows in at VDD and out at
 VSS, so each rail carries the whole power at 0.7 V. The memories have
@@ -84,12 +84,12 @@ typical-only timing and power views, so the figures are estimates.
      - Worst rail and stack share
      - Limit
    * - VDD
-     - 1.09% (7.65 mV)
+     - 1.08% (7.54 mV)
      - 0.75%
      - 0.79%
      - 3%
    * - VSS
-     - 0.95% (6.66 mV)
+     - 0.95% (6.65 mV)
      - 0.51%
      - 0.63%
      - 3%

@@ -21,7 +21,7 @@ Each clock enters at its port and is buffered inside the block down to every reg
 
 The released block is that of run 028, whose tree is built with balanced clock-gate branches as in run 023. On sign-off's parasitics its ``core_clk`` pins, memories included, are reached at 283.2 to 390.6 ps at the slow corner, 213.5 to 294.9 ps at the typical corner and 173.4 to 241.9 ps at the fast corner (``make clock-check``), with mean register arrivals of 308.7, 232.2 and 190.0 ps (sign-off), and its ``usb_clk`` pins at 150.1 to 176.9 ps at the slow corner. The table below gives the same items for run 021, with the timing views' tree paths.
 
-Release 1.2's block (run 033, not signed off) gates every memory clock and most registers: on sign-off's parasitics its ``core_clk`` pins, memories included, are reached at 286.2 to 381.8 ps at the slow corner, 215.4 to 283.1 ps at the typical corner and 173.7 to 228.3 ps at the fast corner (``make clock-check``), with mean register arrivals of 318.5, 238.2 and 193.5 ps (sign-off's port-skew means), and its ``usb_clk`` pins at 149.4 to 191.4 ps at the slow corner. The port budgets below count from these means in that block's hand-off views.
+Release 1.2's block (run 035, not signed off) gates every memory clock and most registers: on sign-off's parasitics its ``core_clk`` pins, memories included, are reached at 283.0 to 377.3 ps at the slow corner, 210.0 to 278.7 ps at the typical corner and 169.1 to 230.3 ps at the fast corner (``make clock-check``), with mean register arrivals of 318.5, 238.4 and 193.8 ps (sign-off's port-skew means), and its ``usb_clk`` pins at 150.1 to 191.8 ps at the slow corner. The port budgets below count from these means in that block's hand-off views.
 
 .. list-table:: Clock insertion delay, run 021 (ps)
    :header-rows: 1

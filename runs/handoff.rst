@@ -1,5 +1,35 @@
-Hand-off views of runs 021, 023, 028, 031 and 033 and their read-back
-=====================================================================
+Hand-off views of runs 021, 023, 028, 031, 033 and 035 and their read-back
+==========================================================================
+
+Run 035
+-------
+
+``make handoff`` wrote the views from run 035's final database (14
+minutes, beside a sign-off run on the same build), the build of release
+1.2, which is not signed off (the goal for clock skew stays open; every
+slack item and the hold goal pass). Each corner's views are written in an
+openroad session of its own. ``make handoff-check`` read each of them back
+in fresh sessions (8 minutes), and every read-back passed.
+
+.. code-block:: text
+
+   signoff_match: passed
+   gds: passed
+   lef: passed
+   figure func slow setup: 13.6 ps, sign-off 13.6 ps
+   figure func slow hold: 22.2 ps, sign-off 22.2 ps
+   figure shift slow setup: 749.2 ps, sign-off 749.2 ps
+   figure func typical setup: 332.5 ps, sign-off 332.5 ps
+   figure func typical hold: 17.0 ps, sign-off 17.0 ps
+   figure func fast setup: 400.8 ps, sign-off 400.8 ps
+   figure func fast hold: 8.5 ps, sign-off 8.5 ps
+   figure shift fast setup: 980.2 ps, sign-off 980.2 ps
+   liberty_slow: passed (inputs setup: view less flat slack 15.5 to 31.0 ps; outputs setup -3.6 to -1.7 ps)
+   liberty_typical: passed (inputs hold: view less flat slack 6.4 to 18.0 ps)
+   liberty_fast: passed (inputs hold: view less flat slack 4.7 to 14.9 ps)
+
+The netlist, SPEF and SDC of every mode and corner give sign-off's worst
+setup and hold to 0.1 ps.
 
 Run 033
 -------

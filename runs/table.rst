@@ -295,3 +295,19 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - not run
      - not read
+   * - 035 ECO estimates for what it changes
+     - whole sign-off, SIGNOFF FAIL (stale hold-goal row in pending; skew goal open)
+     - +13.6 (sign-off)
+     - 0
+     - +8.5
+     - 0 (global route)
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,413
+   * - 036 merged leaves of 32 registers, sized to 40 ps
+     - ECO route left 2 new clock leaves unrouted, fallback, stopped
+     - +11.2 (detailed route, before the ECO)
+     - 0
+     - -7.6
+     - 0 (global route)
+     - not run
+     - not read

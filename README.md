@@ -4,37 +4,37 @@
 
 ![Routed block](runs/routed.png)
 
-The routed block of run 033: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
+The routed block of run 035: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
 
 ## Targets and results
 
-The figures come from run 033: `make signoff` in one piece from a fresh clone of commit 847333f with an empty `build/`, unless a row says otherwise. Sign-off is `signoff run signoff/ssb.toml`, and its verdict for run 033 is **SIGNOFF FAIL: 26 checks pass**. Every setup and hold figure passes at every corner in both modes; `slack` failed only because the two hold rows that run 031 had put in `signoff/pending` had nothing left to cover, and `goals` is open on the hold goal and the skew goal. Run again on the same build with those rows removed and the rest brought to run 033's figures, sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open, and the record check finds all 20 recorded figures. Release 1.2 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
+The figures come from run 035: `make signoff` in one piece from a fresh clone of commit c5595f6 with an empty `build/`, unless a row says otherwise. Sign-off is `signoff run signoff/ssb.toml`, and its verdict for run 035 is **SIGNOFF FAIL: 27 checks pass**. Every setup and hold figure passes at every corner in both modes, and so does the hold goal; `goals` failed on the skew goal and because the hold goal's row in `signoff/pending` had nothing left to cover. Run again on the same build with that row removed, sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open (the skew goal), and the record check finds all 20 recorded figures. Release 1.2 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup, slow corner, func / shift | >= +10 ps in func (release 1.2 goal), >= 0 | +11.4 / +747.6 ps, TNS 0 (typical +321.3 / +896.3, fast +400.5 / +978.9) | run 033, sign-off |
-| hold, slow / typical / fast corner (both modes) | >= 0, and >= +8.3 ps at the fast corner (release 1.2 goal) | +19.1 / +12.4 / **+4.2 ps** (goal missed; -13.3 ps at the fast corner in run 031) | run 033, sign-off |
-| power at the typical corner (estimate) | <= 60 mW (release 1.2 goal) | 35.2 mW (76.0 in run 028) | run 033, sign-off `power` |
-| standard-cell power (estimate) | <= 9.0 mW (release 1.2) | 8.12 mW (13.9 in run 028, 9.16 in run 031) | run 033, `make power-breakdown` |
-| core_clk skew, slow corner | <= 62.5 ps (release 1.2 goal) | **89.9 ps** sign-off, registers only; 95.6 ps with the memories (107.4 in run 028) | run 033, sign-off `goals`, `make clock-check` |
-| core_clk insertion, slow corner | <= 300 ps (release 1.2) | **286.2 to 381.8 ps** (283.2 to 390.6 in run 028) | run 033, `make clock-check` |
-| buffers and inverters on the clock network | <= 1,200 (release 1.2) | **2,709**, with 259 gates and no dummy load (2,329, 146 and 1,360 in run 028) | run 033, `make power-breakdown` |
-| cells inserted by hold repair | <= 1,200 (release 1.2) | **1,834** (3,056 in run 028) | run 033, `make power-breakdown` |
-| SLVT share of instances | <= 28% | 10.5% (10.7% at placement) | run 033, `make floorplan-check` |
-| static IR drop per rail | <= 3% | 1.09% VDD (7.65 mV), 0.95% VSS (6.66 mV) at 35.2 mW (estimates) | run 033, sign-off `ir` |
-| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 033, `make floorplan-check` |
-| no shapes on M8, M9, V7, V8 | none | none | run 033, `make gds-check` |
-| DRC (kit deck, classes beyond a stock block's), router markers | none | 0, 0 router markers (132,347 stock markers, not judged) | run 033, sign-off |
-| LVS | clean | clean (0 shorts, 0 of 88,398 nets open) | run 033, sign-off |
-| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 033, sign-off `goals` |
-| clock-pin slew, typical corner | <= 60 ps | 51.0 ps | run 033, sign-off `clocks` |
-| slew, capacitance and fanout | within the limits | within them at every corner | run 033, sign-off `electrical` |
-| utilization over the L at placement | <= 48% | 46.6% | run 033, `make floorplan-check-placed` |
-| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 11 | run 033, bench `latency` |
-| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 033, bench `workload` |
-| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 033, bench `workload` |
+| setup, slow corner, func / shift | >= +10 ps in func (release 1.2 goal), >= 0 | +13.6 / +749.2 ps, TNS 0 (typical +332.5 / +898.2, fast +400.8 / +980.2) | run 035, sign-off |
+| hold, slow / typical / fast corner (both modes) | >= 0, and >= +8.3 ps at the fast corner (release 1.2 goal) | +22.2 / +17.0 / +8.5 ps (+4.2 ps at the fast corner in run 033, -13.3 in run 031) | run 035, sign-off |
+| power at the typical corner (estimate) | <= 60 mW (release 1.2 goal) | 35.2 mW (76.0 in run 028) | run 035, sign-off `power` |
+| standard-cell power (estimate) | <= 9.0 mW (release 1.2) | 8.15 mW (13.9 in run 028, 8.12 in run 033) | run 035, `make power-breakdown` |
+| core_clk skew, slow corner | <= 62.5 ps (release 1.2 goal) | **93.6 ps** sign-off, registers only; 94.4 ps with the memories (107.4 in run 028) | run 035, sign-off `goals`, `make clock-check` |
+| core_clk insertion, slow corner | <= 300 ps (release 1.2) | **283.0 to 377.3 ps** (283.2 to 390.6 in run 028) | run 035, `make clock-check` |
+| buffers and inverters on the clock network | <= 1,200 (release 1.2) | **2,714**, with 259 gates and no dummy load (2,329, 146 and 1,360 in run 028) | run 035, `make power-breakdown` |
+| cells inserted by hold repair | <= 1,200 (release 1.2) | **1,809** (3,056 in run 028) | run 035, `make power-breakdown` |
+| SLVT share of instances | <= 28% | 10.0% (10.7% at placement) | run 035, `make floorplan-check` |
+| static IR drop per rail | <= 3% | 1.08% VDD (7.54 mV), 0.95% VSS (6.65 mV) at 35.2 mW (estimates) | run 035, sign-off `ir` |
+| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 035, `make floorplan-check` |
+| no shapes on M8, M9, V7, V8 | none | none | run 035, `make gds-check` |
+| DRC (kit deck, classes beyond a stock block's), router markers | none | 0, 0 router markers (131,782 stock markers, not judged) | run 035, sign-off |
+| LVS | clean | clean (0 shorts, 0 of 88,457 nets open) | run 035, sign-off |
+| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 035, sign-off `goals` |
+| clock-pin slew, typical corner | <= 60 ps | 40.9 ps | run 035, sign-off `clocks` |
+| slew, capacitance and fanout | within the limits | within them at every corner | run 035, sign-off `electrical` |
+| utilization over the L at placement | <= 48% | 46.6% | run 035, `make floorplan-check-placed` |
+| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 11 | run 035, bench `latency` |
+| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 035, bench `workload` |
+| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 035, bench `workload` |
 
-Bold figures miss their bar and stand in `signoff/pending`. The clock trees, from `make clock-check` on sign-off's parasitics: core_clk reaches its pins at 286.2 to 381.8 ps at the slow corner (skew 95.6 ps), 215.4 to 283.1 ps at the typical corner (67.6 ps) and 173.7 to 228.3 ps at the fast corner (54.7 ps), memories included; usb_clk at 149.4 to 191.4 ps at the slow corner (41.9 ps).
+Bold figures miss their bar and stand in `signoff/pending`. The clock trees, from `make clock-check` on sign-off's parasitics: core_clk reaches its pins at 283.0 to 377.3 ps at the slow corner (skew 94.4 ps), 210.0 to 278.7 ps at the typical corner (68.7 ps) and 169.1 to 230.3 ps at the fast corner (61.3 ps), memories included; usb_clk at 150.1 to 191.8 ps at the slow corner (41.7 ps).
 
 Bench figures come from the twelve bench runs, which pass on the RTL and, in sign-off's gatesim, on the synthesized and the final netlist from three random starts and from all ones. Figures that rest on the memories' typical-only views (power, the static drop and every path through a memory) are estimates.
 
@@ -48,7 +48,7 @@ It first holds the installed kit to its manifest, then runs the sign-off command
 
     make signoff
 
-rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. It also splits sign-off's power into memories, clock network, flops, hold cells and other logic (`make power-breakdown`, with the release 1.2 bars) and checks the kit again. Run 033 ran it in one piece from a fresh clone in 3 hours 34 minutes on 15 cores, shared with a second whole run and tree-stage trials for most of it (run 031: 3 hours 9 minutes).
+rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. It also splits sign-off's power into memories, clock network, flops, hold cells and other logic (`make power-breakdown`, with the release 1.2 bars) and checks the kit again. Run 035 ran it in one piece from a fresh clone in 4 hours 4 minutes on 15 cores, shared with a second whole run for the first 2 hours 40 minutes, with two ECO rounds (run 033: 3 hours 34 minutes, run 031: 3 hours 9 minutes).
 
 | target | what it does |
 |---|---|
@@ -66,7 +66,7 @@ rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` wh
 
 ## RTL freeze
 
-The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.2 changes it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 033, against the 48% from which the outline was fixed.
+The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.2 changes it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 035, against the 48% from which the outline was fixed.
 
 ## Tools
 
@@ -85,41 +85,44 @@ The installed ASAP7 platform is held to a SHA-256 manifest, `scripts/platform/ki
 
 ## Release 1.2
 
-Release 1.2 recovers power at the clock. Its build is run 033, `make signoff` in one piece from commit 847333f (`runs/033-memory-gates-and-leaves.rst`), whose sign-off gave SIGNOFF FAIL only on two stale hold rows of `signoff/pending` and left the hold and skew goals open, and, run again on the same build with the rows below, SIGNOFF OPEN: 28 checks pass, only `goals` is open, and the record check finds all 20 recorded figures. It is not signed off. Release 1.1's commit (41ff61f) and section stay as they were, and `make signoff` at that commit rebuilds the signed-off block. `runs/signoff.csv` holds run 033's figures. The hand-off views under `build/handoff` were written from run 033's build and read back by `make handoff-check` (`runs/handoff.rst`).
+Release 1.2 recovers power at the clock. Its build is run 035, `make signoff` in one piece from commit c5595f6 (`runs/035-eco-estimates-and-merged-leaves.rst`). Its sign-off gave SIGNOFF FAIL, 27 checks pass: `goals` failed on the skew goal, and on the hold goal's row in `signoff/pending`, which had nothing left to cover, since the hold goal passes at +8.5 ps. Run again on the same build with that row removed and the skew row brought to run 035's figure (`signoff/pending` below; its other rows are the project's own and do not enter sign-off), sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open (the skew goal), and the record check finds all 20 recorded figures. It is not signed off. Release 1.1's commit (41ff61f) and section stay as they were, and `make signoff` at that commit rebuilds the signed-off block. `runs/signoff.csv` holds run 035's figures. The hand-off views under `build/handoff` were written from run 035's build and read back by `make handoff-check` (`runs/handoff.rst`).
+
+`main` has two ECO changes after run 035 (commits 61d657e and 6bb0082): each round's clock-slew buffers go in after the incremental global route starts, since a clock leaf made before it may get no global route (run 036 failed on this), and the incremental route writes no congestion report. So `make signoff` at `main` does not rebuild run 035's block exactly; at c5595f6 it does, within the variation that `flow/flow.mk` describes.
 
 The memory clock gates, the register gates and the tree's changes are described in *Specification*, section *Clock gating for power*. The saving at the memories counts only because the memories' views charge every clock edge. A real macro that gates its own clock while its chip enable is low would save less, and the block's power and static drop remain estimates.
 
-| group (mW, typical corner) | release 1.1, run 028 | run 031 | release 1.2, run 033 |
-|---|---|---|---|
-| memories, Liberty power | 40.906 | 5.841 | 5.842 |
-| memories, fixed addition of the specification | 21.200 | 21.200 | 21.200 |
-| clock buffers and inverters | 5.823 (2,329 cells) | 4.111 (2,820 cells) | 2.984 (2,709 cells) |
-| clock gates | 0.066 (146) | 0.126 (259) | 0.127 (259) |
-| clock dummy loads | 0.248 (1,360) | 0 | 0 |
-| flops | 5.483 | 2.625 | 2.647 |
-| hold cells | 0.055 (3,056) | 0.053 (3,265) | 0.025 (1,834) |
-| other logic | 2.238 | 2.247 | 2.332 |
-| standard cells | 13.914 | 9.163 | 8.116 |
-| block (sign-off's `power_mw`) | 76.020 | 36.204 | 35.158 |
+| group (mW, typical corner) | release 1.1, run 028 | run 031 | run 033 | release 1.2, run 035 |
+|---|---|---|---|---|
+| memories, Liberty power | 40.906 | 5.841 | 5.842 | 5.842 |
+| memories, fixed addition of the specification | 21.200 | 21.200 | 21.200 | 21.200 |
+| clock buffers and inverters | 5.823 (2,329 cells) | 4.111 (2,820 cells) | 2.984 (2,709 cells) | 2.992 (2,714 cells) |
+| clock gates | 0.066 (146) | 0.126 (259) | 0.127 (259) | 0.127 (259) |
+| clock dummy loads | 0.248 (1,360) | 0 | 0 | 0 |
+| flops | 5.483 | 2.625 | 2.647 | 2.647 |
+| hold cells | 0.055 (3,056) | 0.053 (3,265) | 0.025 (1,834) | 0.024 (1,809) |
+| other logic | 2.238 | 2.247 | 2.332 | 2.362 |
+| standard cells | 13.914 | 9.163 | 8.116 | 8.152 |
+| block (sign-off's `power_mw`) | 76.020 | 36.204 | 35.158 | 35.193 |
 
-From `make power-breakdown` (`runs/power/release-1.1.txt`, `runs/power/release-1.2-run031.txt`, `runs/power/release-1.2-run033.txt`), which classifies clock cells by their connectivity in the final netlist and hold cells as every cell that hold repair inserted.
+From `make power-breakdown` (`runs/power/release-1.1.txt`, `runs/power/release-1.2-run031.txt`, `runs/power/release-1.2-run033.txt`, `runs/power/release-1.2-run035.txt`), which classifies clock cells by their connectivity in the final netlist and hold cells as every cell that hold repair inserted.
 
-Run 033's tree stage differs from run 031's in two ways. Each memory gate is one of the tree builder's gate pins, like every other gate, and drives one leaf beside its memory, sized so that the memory is clocked with the registers that feed it at both corners; in run 031 the memory gates hung on a feed net 15 to 70 um long, which each ECO round buffered again, and that caused the hold miss at bank pairs 3 and 4. And every leaf that drives only registers takes the smallest buffer that meets the tree's slew, which took the clock network from 4.11 to 2.98 mW.
+The tree stage is run 033's. Each memory gate is one of the tree builder's gate pins, like every other gate, and drives one leaf beside its memory, sized so that the memory is clocked with the registers that feed it at both corners; in run 031 the memory gates hung on a feed net 15 to 70 um long, which each ECO round buffered again, and that caused the hold miss at bank pairs 3 and 4. And every leaf that drives only registers takes the smallest buffer that meets the tree's slew, which took the clock network from 4.11 to 2.98 mW.
+
+Run 035 changes the ECO. Its repair had no parasitic estimate to fall back on, so a net that it split kept the parasitics of its old routed wire: in run 033, after `repair_design` buffered a register's 23.5 fF output, the hold repair still saw the slower path, which came out at +2.3 ps after the route (+43.8 before). The ECO now estimates from the placement the nets that it changes, keeps the extracted parasitics of the routed ones, and goes on with another round until the fast-corner hold reaches the 8.3 ps goal. Run 035 needed two rounds, and sign-off's hold at the fast corner is +8.5 ps (run 033: +4.2).
 
 Open rows of `signoff/pending`:
 
-| row | figure (run 033) | cause |
+| row | figure (run 035) | cause |
 |---|---|---|
-| `ssb:goals:hold_slack_func_FF_ns` | +4.2 ps against +8.3 ps at the fast corner (every hold item passes) | the ECO's 10 ps hold margin ends at +2.3 ps on its estimate after the incremental route |
-| `ssb:goals:clock_skew_ns` | 89.9 ps against 62.5 ps | the builder's tree of gates balanced against the register tree by delay chains; leaves sized to load vary more on routed wires |
-| `clock_network_cells` | 2,709 against 1,200 | the builder's tree below each gate, whose leaves hold 7 to 10 registers |
-| `hold_cells` | 1,834 against 1,200 | about 1,000 at the tree stage, between leaves of different gated branches |
-| `core_clk_tree` | insertion 381.8 ps against 300 ps, skew with the memories 95.6 ps against 62.5 ps | the register tree sits 13 to 14 levels from the port behind the builder's delay chains |
+| `ssb:goals:clock_skew_ns` | 93.6 ps against 62.5 ps | the builder's tree of gates balanced against the register tree by delay chains; leaves sized to load vary more on routed wires |
+| `clock_network_cells` | 2,714 against 1,200 | the builder's tree below each gate, whose leaves hold 7 to 10 registers |
+| `hold_cells` | 1,809 against 1,200 | about 1,000 at the tree stage, between leaves of different gated branches |
+| `core_clk_tree` | insertion 377.3 ps against 300 ps, skew with the memories 94.4 ps against 62.5 ps | the register tree sits 13 to 14 levels from the port behind the builder's delay chains |
 | `unit_ports_small_packets` | drive 0 takes 0.39 and 0.71 beats per cycle at 16 and 32 bytes | the append and remove handshakes with the queue manager (release 1.1's row) |
 
-The standard-cell bar (8.12 mW against 9.0) and the memory-input hold of run 031 are closed by run 033.
+The standard-cell bar (8.15 mW against 9.0), the memory-input hold of run 031 and the hold goal are closed.
 
-Attempts on the tree, each recorded in `runs/`: the builder's options, gates moved onto the register tree, and one-level gated branches under the builder's tree of gates (runs 029 and 030); gate clusters of 10 within 50 um and scan chains stitched in bands of clock arrival (run 031's record, run 032); every gated branch built by the stage itself (trial v18), and the builder's leaves merged into leaves of up to 32 to 48 registers with the gates' root buffers removed, single delay cells for balancing and late gates sized up (trials v21 to v27, run 034), all in `runs/033-memory-gates-and-leaves.rst`. The merged leaves took the tree stage from 2,599 to 1,117 clock buffers on run 031's placement, but in run 034 106 of them were over the ECO's slew target on the routed wires, and that run did not finish. The merged leaves stay in commit b648633 and were taken out again after run 034, so the tree stage on `main` is run 033's, and `make signoff` rebuilds run 033's block.
+Attempts on the tree, each recorded in `runs/`: the builder's options, gates moved onto the register tree, and one-level gated branches under the builder's tree of gates (runs 029 and 030); gate clusters of 10 within 50 um and scan chains stitched in bands of clock arrival (run 031's record, run 032); every gated branch built by the stage itself (trial v18), and the builder's leaves merged into leaves of up to 32 to 48 registers with the gates' root buffers removed, single delay cells for balancing and late gates sized up (trials v21 to v27, run 034), all in `runs/033-memory-gates-and-leaves.rst`; and leaves merged to 32 registers and sized to 40 ps (trial v28, run 036, in `runs/035-eco-estimates-and-merged-leaves.rst`). Merged leaves took the tree stage from 2,599 to 1,117 to 1,537 clock buffers on run 031's placement but left the arrivals as they were. In run 034, 106 leaves of up to 48 registers were over the ECO's slew target on the routed wires; in run 036, with 32 registers and 40 ps, 13 were. Both runs then failed in the ECO's incremental route, because some of the new clock leaves got no global route, and neither reached sign-off. That fault is fixed on `main` (commit 61d657e), and the merged leaves stay in commits b648633 and c3f8601, outside `main`.
 
 ## Release 1.1
 
