@@ -44,7 +44,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It first holds the installed kit to its manifest, then runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone of commit 8403854 ran it in 16 minutes on 15 cores.
+It first holds the installed kit to its manifest, then runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone of commit 8f5a42f ran it in 17 minutes on 15 cores.
 
     make signoff
 
