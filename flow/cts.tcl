@@ -145,6 +145,124 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -macro_clustering_size 10 -macro_clustering_max_diameter 50
 
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# leaf merging
+# below each gate the builder grows an H-tree whose leaves drive 7 to 10
+# registers each (1,410 such leaves below 183 gates on run 031's
+# placement), since it halves a branch until each part holds fewer than 15
+# sinks. a buffer whose loads are all leaves has their registers cut again
+# into leaves of at most 32 registers within 30 um, each driven by one of
+# its old leaf buffers moved to the centre of its registers, and the leaf
+# buffers left over are removed. the levels above stay as the builder
+# balanced them, and the leaves are sized to their new loads below.
+set merge_flops 32
+set merge_span 30.0
+
+proc centre_of {points} {
+  set count [llength $points]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]]
+}
+
+# items are {x y iterm}. a group larger than limit, or wider than span, is
+# cut along its longer side into parts in proportion to the leaves each needs
+proc cut_groups {items limit span} {
+  set count [llength $items]
+  lassign [span_of $items] span_x span_y
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    if {max($span_x, $span_y) <= $span || $count == 1} {
+      return [list $items]
+    }
+    set parts 2
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $items]
+  set cut [expr {max(1, round($count * ($parts / 2) / double($parts)))}]
+  return [concat [cut_groups [lrange $ordered 0 [expr {$cut - 1}]] $limit $span] \
+    [cut_groups [lrange $ordered $cut end] $limit $span]]
+}
+
+# the registers' clock pins on a leaf buffer's net, or nothing if it drives
+# anything else
+proc leaf_flop_pins {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+set leaves_before 0
+set empty_nets {}
+set leaves_after 0
+set parents {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend parents $inst
+  }
+}
+set destroyed [dict create]
+foreach parent $parents {
+  if {[dict exists $destroyed $parent]} {
+    continue
+  }
+  set children {}
+  set flops {}
+  set mergeable 1
+  foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pins [leaf_flop_pins [$iterm getInst]]
+    if {![llength $pins]} {
+      set mergeable 0
+      break
+    }
+    lappend children [$iterm getInst]
+    lappend flops {*}$pins
+  }
+  if {!$mergeable || [llength $children] < 2} {
+    continue
+  }
+  set items [lmap iterm $flops {list {*}[lrange [$iterm getAvgXY] 1 2] $iterm}]
+  set groups [cut_groups $items $merge_flops [expr {$merge_span * $dbu}]]
+  if {[llength $groups] >= [llength $children]} {
+    continue
+  }
+  incr leaves_before [llength $children]
+  incr leaves_after [llength $groups]
+  foreach group $groups leaf [lrange $children 0 [expr {[llength $groups] - 1}]] {
+    lassign [centre_of $group] x y
+    $leaf setLocation $x $y
+    set net [[$leaf findITerm Y] getNet]
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach leaf [lrange $children [llength $groups] end] {
+    lappend empty_nets [[$leaf findITerm Y] getNet]
+    dict set destroyed $leaf 1
+    odb::dbInst_destroy $leaf
+  }
+}
+puts "figure leaves merged: $leaves_before into $leaves_after"
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
+
 # long leaves
 # a gated branch with a few registers spread along the die gets a single
 # leaf of up to 100 um, whose far pins come out near 100 ps once it is
@@ -353,9 +471,14 @@ proc gated_flops {net} {
 # the builder drives every leaf with its one buffer, BUFx12f, whatever the
 # load: most of its leaves drive 7 to 10 registers. each buffer that drives
 # only registers takes the smallest size that keeps its output slew within
-# the tree's 50 ps at the slow corner, with 5 ps to spare. leaves are
+# the tree's 50 ps at the slow corner, with 10 ps to spare. leaves are
 # routed on the lower layers, so their wires are estimated as M3 here,
-# whose resistance is that of M2 and M3 (the trunks stay on M5).
+# whose resistance is that of M2 and M3 (the trunks stay on M5). the spare
+# is for the routed wires: run 034's merged leaves, sized to 45 ps, had 54
+# leaves with pins over 50 ps on these estimates and 106 on its routed
+# wires. with leaves of up to 32 registers sized to 40 ps, run 031's
+# placement has 2 leaves with pins over 45 ps and none over 50.
+set leaf_slew 40.0
 set_wire_rc -clock -layer M3
 estimate_parasitics -placement
 set leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -376,7 +499,7 @@ foreach inst [$block getInsts] {
   set output [get_pins [$inst getName]/Y]
   foreach size $leaf_sizes {
     $inst swapMaster [[ord::get_db] findMaster $size]
-    if {[get_property $output slew_max] <= 45.0} {
+    if {[get_property $output slew_max] <= $leaf_slew} {
       break
     }
   }
