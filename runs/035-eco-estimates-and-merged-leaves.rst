@@ -368,8 +368,9 @@ Gbps, bulk-out 19.94 Gbps, latency 11 cycles.
 Run 036
 -------
 
-Run 036 started at 03:25 UTC from commit c3f8601 (a side commit, not on
-``main``), at a lower scheduling priority than run 035. Its tree stage
+Run 036 started at 03:25 UTC from commit c3f8601 (a commit beside
+``main``, joined to its history by merge commit 31d23c2 without its
+change), at a lower scheduling priority than run 035. Its tree stage
 repeated trial v28 (1,537 clock buffers; 976 hold buffers by RSZ-0032 and
 +26.4 ps of setup after the stage's repair). Its global route started at
 -13.5 ps of setup and -13.6 ps of hold at the fast corner and ended at

@@ -122,7 +122,7 @@ Open rows of `signoff/pending`:
 
 The standard-cell bar (8.15 mW against 9.0), the memory-input hold of run 031 and the hold goal are closed.
 
-Attempts on the tree, each recorded in `runs/`: the builder's options, gates moved onto the register tree, and one-level gated branches under the builder's tree of gates (runs 029 and 030); gate clusters of 10 within 50 um and scan chains stitched in bands of clock arrival (run 031's record, run 032); every gated branch built by the stage itself (trial v18), and the builder's leaves merged into leaves of up to 32 to 48 registers with the gates' root buffers removed, single delay cells for balancing and late gates sized up (trials v21 to v27, run 034), all in `runs/033-memory-gates-and-leaves.rst`; and leaves merged to 32 registers and sized to 40 ps (trial v28, run 036, in `runs/035-eco-estimates-and-merged-leaves.rst`). Merged leaves took the tree stage from 2,599 to 1,117 to 1,537 clock buffers on run 031's placement but left the arrivals as they were. In run 034, 106 leaves of up to 48 registers were over the ECO's slew target on the routed wires; in run 036, with 32 registers and 40 ps, 13 were. Both runs then failed in the ECO's incremental route, because some of the new clock leaves got no global route, and neither reached sign-off. That fault is fixed on `main` (commit 61d657e), and the merged leaves stay in commits b648633 and c3f8601, outside `main`.
+Attempts on the tree, each recorded in `runs/`: the builder's options, gates moved onto the register tree, and one-level gated branches under the builder's tree of gates (runs 029 and 030); gate clusters of 10 within 50 um and scan chains stitched in bands of clock arrival (run 031's record, run 032); every gated branch built by the stage itself (trial v18), and the builder's leaves merged into leaves of up to 32 to 48 registers with the gates' root buffers removed, single delay cells for balancing and late gates sized up (trials v21 to v27, run 034), all in `runs/033-memory-gates-and-leaves.rst`; and leaves merged to 32 registers and sized to 40 ps (trial v28, run 036, in `runs/035-eco-estimates-and-merged-leaves.rst`). Merged leaves took the tree stage from 2,599 to 1,117 to 1,537 clock buffers on run 031's placement but left the arrivals as they were. In run 034, 106 leaves of up to 48 registers were over the ECO's slew target on the routed wires; in run 036, with 32 registers and 40 ps, 13 were. Both runs then failed in the ECO's incremental route, because some of the new clock leaves got no global route, and neither reached sign-off. That fault is fixed on `main` (commit 61d657e), and the merged leaves stay in commits b648633 and c3f8601, which are in `main`'s history but not in its tree stage.
 
 ## Release 1.1
 
