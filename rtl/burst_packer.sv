@@ -111,7 +111,8 @@ module burst_packer
   assign arrival = (described && target != 5'd0) || continue_burst;
   assign arrival_cell = described ? descriptor_head : remove_next_head;
 
-  assign start_valid = head_valid || arrival;
+  // a waiting start is withdrawn on stop, and its packet stays in the stream
+  assign start_valid = (head_valid && !stop) || arrival;
   assign start_cell = head_valid ? head_cell : arrival_cell;
   assign started = start_valid && start_ready;
 
@@ -150,6 +151,9 @@ module burst_packer
           if (!continue_burst) begin
             active_target <= active_started;
           end
+        end
+        if (head_valid && stop) begin
+          active_target <= active_started;
         end
         if (started) begin
           active_started <= active_started + 5'd1;

@@ -63,8 +63,10 @@ module usb_egress_writer
   logic [7:0] write_enable;
 
   // packet boundaries on out_data
-  // A packet that the usb reset cut is dropped to its last beat, even when
-  // the link has come back by then, so that no fragment enters the FIFO.
+  // While the link is down, a packet stays open only as long as its beats keep
+  // coming, and it is then dropped to its last beat, even when the link has
+  // come back by then. The packer withholds every beat of a cut packet itself,
+  // so for it the packet ends when the link goes down.
   assign fifo_packet = data_mode && !drop_mode;
   assign dropping = link_down || drop_mode;
   assign event_select = event_valid && !fifo_packet;
@@ -74,7 +76,7 @@ module usb_egress_writer
   assign write_data = out_data_valid && out_data_ready && !dropping;
   assign write = write_data || write_event;
 
-  assign data_mode_next = (out_data_valid && out_data_ready) ? !out_data.last : data_mode;
+  assign data_mode_next = (out_data_valid && out_data_ready) ? !out_data.last : data_mode && !link_down;
 
   always_ff @(posedge core_clk) begin
     if (srst) begin
