@@ -125,9 +125,12 @@ if {$scan_enable eq "free"} {
   set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks usb_clk]
   set_false_path -from [get_clocks usb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
   # scan_en changes only while the clocks stand between shift and capture, so
-  # its paths get eight functional cycles, the shift period of core_clk.
-  set_multicycle_path 8 -setup -from [get_ports scan_en]
-  set_multicycle_path 7 -hold -from [get_ports scan_en]
+  # its paths get the whole cycles of each clock that fit in one shift period
+  # (10,000 ps): eight at core_clk and three at usb_clk (9,600 ps).
+  set_multicycle_path 8 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path 7 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path 3 -setup -from [get_ports scan_en] -to [get_clocks usb_clk]
+  set_multicycle_path 2 -hold -from [get_ports scan_en] -to [get_clocks usb_clk]
 }
 
 # resets
