@@ -7,6 +7,7 @@ module cell_writer
   input  logic core_clk,
   input  logic srst,
   input  logic scan_en,
+  input  logic link_down,
 
   input  logic beat_valid,
   output logic beat_ready,
@@ -493,13 +494,14 @@ module cell_writer
   end
 
   // error pulses
+  // a packet refused while the link is down was cut by the usb reset, not sent without credit
   always_ff @(posedge core_clk) begin
     if (srst) begin
       refused_pulse <= 1'b0;
       oversize_pulse <= 1'b0;
       empty_pulse <= 1'b0;
     end else begin
-      refused_pulse <= admit_done && !admit_ok;
+      refused_pulse <= admit_done && !admit_ok && !link_down;
       oversize_pulse <= (drop_now && !beat_abort) || cut_now;
       empty_pulse <= first_skip && !beat_abort;
     end

@@ -263,6 +263,7 @@ module drive_port
     .core_clk(core_clk),
     .srst(srst),
     .scan_en(scan_en),
+    .link_down(1'b0),
     .beat_valid(fifo_count != 3'd0),
     .beat_ready(beat_ready),
     .beat(in_beat),

@@ -281,6 +281,7 @@ module ssb
     .core_clk(core_clk),
     .srst(srst),
     .scan_en(scan_en),
+    .link_down(usb_link_down),
     .beat_valid(in_data_valid),
     .beat_ready(in_data_ready),
     .beat(in_data),
