@@ -11,6 +11,7 @@ module queue_manager
   input  stream_t [WRITE_PORTS-1:0] admit_stream,
   output logic [WRITE_PORTS-1:0] admit_ok,
   output drive_t admit_drive,
+  input  logic [DRIVES-1:0] admit_void,
 
   input  logic [WRITE_PORTS-1:0] append_valid,
   output logic [WRITE_PORTS-1:0] append_ready,
@@ -135,13 +136,16 @@ module queue_manager
   end
 
   // admission of usb_in packets against the drive's credits
+  // A packet whose first beat was taken on usb_in before its drive's restore
+  // event was taken on usb_out is refused, since it was sent on a credit from
+  // before the reset.
   logic [DRIVES-1:0][3:0] credits;
   logic usb_admit;
   logic usb_consume;
 
   assign admit_drive = stream_map[2 * admit_stream[PORT_USB] +: 2];
   assign admit_ready[PORT_USB] = 1'b1;
-  assign admit_ok[PORT_USB] = !usb_link_down && (credits[admit_drive] != '0);
+  assign admit_ok[PORT_USB] = !usb_link_down && !admit_void[admit_drive] && (credits[admit_drive] != '0);
   assign usb_admit = admit_valid[PORT_USB];
   assign usb_consume = usb_admit && admit_ok[PORT_USB];
 

@@ -91,6 +91,7 @@ module ssb
   logic in_data_valid;
   logic in_data_ready;
   beat_t in_data;
+  logic [DRIVES-1:0] in_data_void;
   logic reg_request_valid;
   logic reg_request_ready;
   logic [63:0] reg_request_data;
@@ -249,6 +250,7 @@ module ssb
     .in_data_valid(in_data_valid),
     .in_data_ready(in_data_ready),
     .in_data(in_data),
+    .in_data_void(in_data_void),
     .reg_request_valid(reg_request_valid),
     .reg_request_ready(reg_request_ready),
     .reg_request_data(reg_request_data),
@@ -500,6 +502,7 @@ module ssb
     .admit_stream(admit_stream),
     .admit_ok(admit_ok),
     .admit_drive(admit_drive),
+    .admit_void(in_data_void),
     .append_valid(append_valid),
     .append_ready(append_ready),
     .append_stream(append_stream),

@@ -30,6 +30,7 @@ module usb_adapter
   output logic in_data_valid,
   input  logic in_data_ready,
   output beat_t in_data,
+  output logic [DRIVES-1:0] in_data_void,
 
   output logic reg_request_valid,
   input  logic reg_request_ready,
@@ -87,7 +88,7 @@ module usb_adapter
   logic core_flush;
   logic core_peer_stopped;
 
-  logic [7:0][80:0] ingress_low;
+  logic [7:0][84:0] ingress_low;
   logic [7:0][63:0] ingress_high;
   logic [7:0][8:0] ingress_control;
   logic [3:0] ingress_write_gray;
@@ -97,6 +98,7 @@ module usb_adapter
   beat_t [7:0] egress_entries;
   logic [3:0] egress_write_gray;
   logic [3:0] egress_read_gray;
+  logic [DRIVES-1:0] credit_void;
 
   // reset handshake
   reset_controller #(
@@ -160,6 +162,7 @@ module usb_adapter
     .usb_in_tlast(usb_in_tlast),
     .usb_in_tid(usb_in_tid),
     .usb_in_tuser(usb_in_tuser),
+    .credit_void(credit_void),
     .low_entries(ingress_low),
     .high_entries(ingress_high),
     .control_entries(ingress_control),
@@ -182,6 +185,7 @@ module usb_adapter
     .in_data_valid(in_data_valid),
     .in_data_ready(in_data_ready),
     .in_data(in_data),
+    .in_data_void(in_data_void),
     .reg_request_valid(reg_request_valid),
     .reg_request_ready(reg_request_ready),
     .reg_request_data(reg_request_data),
@@ -238,7 +242,8 @@ module usb_adapter
     .usb_out_tkeep(usb_out_tkeep),
     .usb_out_tlast(usb_out_tlast),
     .usb_out_tid(usb_out_tid),
-    .usb_out_tuser(usb_out_tuser)
+    .usb_out_tuser(usb_out_tuser),
+    .credit_void(credit_void)
   );
 
 endmodule

@@ -18,7 +18,9 @@ module usb_egress_reader
   output logic [7:0] usb_out_tkeep,
   output logic usb_out_tlast,
   output logic [6:0] usb_out_tid,
-  output logic [1:0] usb_out_tuser
+  output logic [1:0] usb_out_tuser,
+
+  output logic [DRIVES-1:0] credit_void
 );
 
   logic [3:0] read_pointer;
@@ -34,6 +36,8 @@ module usb_egress_reader
   logic pop;
   logic beat_last;
   logic [1:0] beat_kind;
+  logic beat_stale;
+  logic restore_taken;
 
   // read pointer
   async_fifo_pointer #(
@@ -113,6 +117,28 @@ module usb_egress_reader
       abort_pending <= 1'b0;
     end else if (peer_stopped && !usb_out_tlast) begin
       abort_pending <= 1'b1;
+    end
+  end
+
+  // credits void until the drive's restore event is taken
+  // A beat loaded before the core side stopped can still be taken after it,
+  // so a restore event in that beat is from before the reset and is ignored.
+  always_ff @(posedge usb_clk) begin
+    if (flush) begin
+      beat_stale <= 1'b1;
+    end else if (load_beat || load_abort) begin
+      beat_stale <= 1'b0;
+    end
+  end
+
+  assign restore_taken = usb_out_tvalid && usb_out_tready && !beat_stale && usb_out_tuser == KIND_EVENT
+    && usb_out_tdata[7:0] == EVENT_CREDIT && usb_out_tdata[24];
+
+  always_ff @(posedge usb_clk) begin
+    if (flush) begin
+      credit_void <= '1;
+    end else if (restore_taken) begin
+      credit_void[usb_out_tdata[9:8]] <= 1'b0;
     end
   end
 

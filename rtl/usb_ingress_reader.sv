@@ -7,7 +7,7 @@ module usb_ingress_reader
   input  logic flush,
   input  logic peer_stopped,
 
-  input  logic [7:0][80:0] low_entries,
+  input  logic [7:0][84:0] low_entries,
   input  logic [7:0][63:0] high_entries,
   input  logic [7:0][8:0] control_entries,
   input  logic [3:0] write_gray,
@@ -16,6 +16,7 @@ module usb_ingress_reader
   output logic in_data_valid,
   input  logic in_data_ready,
   output beat_t in_data,
+  output logic [DRIVES-1:0] in_data_void,
 
   output logic reg_request_valid,
   input  logic reg_request_ready,
@@ -39,11 +40,12 @@ module usb_ingress_reader
   logic load;
   logic load_abort;
   logic abort_pending;
-  logic [80:0] low_head;
+  logic [84:0] low_head;
   logic [63:0] high_head;
   logic [8:0] control_head;
   beat_t head;
   beat_t entry;
+  logic [DRIVES-1:0] entry_void;
   logic data_valid;
   logic register_valid;
 
@@ -89,6 +91,7 @@ module usb_ingress_reader
   always_ff @(posedge core_clk) begin
     if (load) begin
       entry <= head;
+      entry_void <= low_head[84:81];
     end else if (load_abort) begin
       entry.keep <= '0;
       entry.last <= 1'b1;
@@ -127,6 +130,7 @@ module usb_ingress_reader
   // channels
   assign in_data_valid = data_valid;
   assign in_data = entry;
+  assign in_data_void = entry_void;
   assign reg_request_valid = register_valid;
   assign reg_request_data = entry.data[63:0];
   assign reg_request_tag = entry.tid;

@@ -17,8 +17,9 @@ module usb_ingress_writer
   input  logic usb_in_tlast,
   input  logic [6:0] usb_in_tid,
   input  logic [1:0] usb_in_tuser,
+  input  logic [DRIVES-1:0] credit_void,
 
-  output logic [7:0][80:0] low_entries,
+  output logic [7:0][84:0] low_entries,
   output logic [7:0][63:0] high_entries,
   output logic [7:0][8:0] control_entries,
   output logic [3:0] write_gray,
@@ -33,6 +34,7 @@ module usb_ingress_writer
   logic beat_last;
   logic [6:0] beat_tid;
   logic [1:0] beat_kind;
+  logic [DRIVES-1:0] beat_void;
 
   logic in_packet;
   logic discard;
@@ -92,6 +94,7 @@ module usb_ingress_writer
       beat_last <= usb_in_tlast;
       beat_tid <= usb_in_tid;
       beat_kind <= usb_in_tuser;
+      beat_void <= credit_void;
     end
   end
 
@@ -214,15 +217,16 @@ module usb_ingress_writer
     end
   end
 
+  // the credit flags taken with a packet's first beat go with it to the queue manager
   async_fifo_storage #(
-    .WIDTH(81),
+    .WIDTH(85),
     .DEPTH(8)
   ) u_low_storage (
     .clk(usb_clk),
     .srst(srst),
     .scan_en(scan_en),
     .write_enable(low_enable),
-    .write_data({beat_tid, low_kind, low_keep, beat_data}),
+    .write_data({beat_void, beat_tid, low_kind, low_keep, beat_data}),
     .entries(low_entries)
   );
 
