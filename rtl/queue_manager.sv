@@ -62,6 +62,8 @@ module queue_manager
   input  count_t [WRITE_PORTS-1:0] quota,
   input  logic [2*STREAMS-1:0] stream_map,
   output count_t [WRITE_PORTS-1:0] held,
+  output count_t [DRIVES-1:0] out_committed,
+  output logic [DRIVES-1:0][4:0] in_packet_rest,
 
   output logic credit_valid,
   input  logic credit_ready,
@@ -110,7 +112,7 @@ module queue_manager
 
   ssb_clock_gate u_held_gate (
     .clk(core_clk),
-    .enable((alloc_grant != '0) || released_valid || admit_valid[PORT_USB] || append_valid[PORT_USB] || srst),
+    .enable((alloc_grant != '0) || released_valid || (admit_valid != '0) || (append_valid != '0) || srst),
     .scan_en(scan_en),
     .gated_clk(held_clock)
   );
@@ -200,6 +202,46 @@ module queue_manager
           held_out[drive] <= held_out[drive] - 1'b1;
         end
       end
+    end
+  end
+
+  // bulk-out cells held or reserved by credits and the packet in progress
+  always_comb begin
+    for (int drive = 0; drive < DRIVES; drive++) begin
+      logic [4:0] rest;
+      rest = (open_valid && (open_drive == 2'(drive))) ? 5'd16 - open_cells : 5'd0;
+      out_committed[drive] = held_out[drive] + {2'd0, credits[drive], 4'd0} + 10'(rest);
+    end
+  end
+
+  // cells that each drive in packet in progress can still take
+  logic [DRIVES-1:0] in_open;
+  logic [DRIVES-1:0][4:0] in_cells;
+
+  always_ff @(posedge held_clock) begin
+    if (srst) begin
+      in_open <= '0;
+      in_cells <= '0;
+    end else begin
+      for (int drive = 0; drive < DRIVES; drive++) begin
+        if (admit_valid[drive + 1] && admit_ready[drive + 1]) begin
+          in_open[drive] <= 1'b1;
+          in_cells[drive] <= '0;
+        end else begin
+          if (append_valid[drive + 1] && append_ready[drive + 1]) begin
+            in_open[drive] <= 1'b0;
+          end
+          if (alloc_grant[drive + 1]) begin
+            in_cells[drive] <= in_cells[drive] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int drive = 0; drive < DRIVES; drive++) begin
+      in_packet_rest[drive] = in_open[drive] ? 5'd16 - in_cells[drive] : 5'd0;
     end
   end
 

@@ -25,6 +25,8 @@ module registers
   output logic scheduler_enable,
 
   input  count_t [WRITE_PORTS-1:0] held,
+  input  count_t [DRIVES-1:0] out_committed,
+  input  logic [DRIVES-1:0][4:0] in_packet_rest,
   input  count_t free_cells,
 
   input  logic oversize_out_pulse,
@@ -75,7 +77,10 @@ module registers
   port_t quota_check_port;
   count_t quota_check_value;
   logic quota_too_low;
-  count_t [WRITE_PORTS-1:0] quota_term;
+  count_t usb_quota;
+  count_t [DRIVES-1:0] share_term;
+  logic [1:0] share_remainder;
+  count_t [WRITE_PORTS-1:1] quota_term;
   logic [12:0] quota_sum;
   logic quota_refused;
   logic quota_apply;
@@ -145,9 +150,12 @@ module registers
   end
 
   // quota check, terms registered at the request and summed in the next cycle
+  // usb_in's term is taken drive by drive, because the queue manager tops up
+  // every drive's credits to its share without another write
   assign quota_write = write_accept && address >= ADDRESS_QUOTA && address < ADDRESS_QUOTA + 12'(WRITE_PORTS);
   assign quota_port = port_t'(address[3:0] - ADDRESS_QUOTA[3:0]);
   assign quota_value = write_data[9:0];
+  assign usb_quota = (quota_port == port_t'(PORT_USB)) ? quota_value : quota[PORT_USB];
 
   always_ff @(posedge core_clk) begin
     if (srst) begin
@@ -169,24 +177,33 @@ module registers
       quota_check_port <= '0;
       quota_check_value <= '0;
       quota_too_low <= 1'b0;
+      share_term <= '0;
+      share_remainder <= '0;
       quota_term <= '0;
     end else if (quota_write) begin
       quota_check_port <= quota_port;
       quota_check_value <= quota_value;
       quota_too_low <= quota_value < ((quota_port == port_t'(PORT_USB)) ? QUOTA_USB_MINIMUM : QUOTA_DRIVE_MINIMUM);
-      for (int port = 0; port < WRITE_PORTS; port++) begin
-        if (quota_port == port_t'(port)) begin
-          quota_term[port] <= (quota_value > held[port]) ? quota_value : held[port];
-        end else begin
-          quota_term[port] <= (quota[port] > held[port]) ? quota[port] : held[port];
-        end
+      for (int drive = 0; drive < DRIVES; drive++) begin
+        share_term[drive] <= ({2'd0, usb_quota[9:2]} > out_committed[drive]) ? {2'd0, usb_quota[9:2]} : out_committed[drive];
+      end
+      share_remainder <= usb_quota[1:0];
+      for (int port = 1; port < WRITE_PORTS; port++) begin
+        count_t limit;
+        count_t committed;
+        limit = (quota_port == port_t'(port)) ? quota_value : quota[port];
+        committed = held[port] + 10'(in_packet_rest[port - 1]);
+        quota_term[port] <= (limit > committed) ? limit : committed;
       end
     end
   end
 
   always_comb begin
-    quota_sum = '0;
-    for (int port = 0; port < WRITE_PORTS; port++) begin
+    quota_sum = 13'(share_remainder);
+    for (int drive = 0; drive < DRIVES; drive++) begin
+      quota_sum = quota_sum + 13'(share_term[drive]);
+    end
+    for (int port = 1; port < WRITE_PORTS; port++) begin
       quota_sum = quota_sum + 13'(quota_term[port]);
     end
   end

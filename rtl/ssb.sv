@@ -202,6 +202,8 @@ module ssb
   // configuration
   count_t [WRITE_PORTS-1:0] quota;
   count_t [WRITE_PORTS-1:0] held;
+  count_t [DRIVES-1:0] out_committed;
+  logic [DRIVES-1:0][4:0] in_packet_rest;
   logic [2*STREAMS-1:0] stream_map;
   logic [DRIVES-1:0] drive_in_enable;
   logic [DRIVES-1:0] drive_out_enable;
@@ -541,6 +543,8 @@ module ssb
     .quota(quota),
     .stream_map(stream_map),
     .held(held),
+    .out_committed(out_committed),
+    .in_packet_rest(in_packet_rest),
     .credit_valid(credit_valid),
     .credit_ready(credit_ready),
     .credit_drive(credit_drive),
@@ -633,6 +637,8 @@ module ssb
     .drive_out_enable(drive_out_enable),
     .scheduler_enable(scheduler_enable),
     .held(held),
+    .out_committed(out_committed),
+    .in_packet_rest(in_packet_rest),
     .free_cells(free_cells),
     .oversize_out_pulse(oversize_pulse[0]),
     .refused_pulse(refused_pulse[0]),
