@@ -50,6 +50,8 @@ module registers_tb;
     .drive_out_enable(drive_out_enable),
     .scheduler_enable(scheduler_enable),
     .held(held),
+    .out_committed({30'd0, held[0]}),
+    .in_packet_rest('0),
     .free_cells(free_cells),
     .oversize_out_pulse(oversize_out_pulse),
     .refused_pulse(refused_pulse),

@@ -47,6 +47,7 @@ module usb_adapter_tb;
   logic in_data_valid;
   logic in_data_ready;
   beat_t in_data;
+  logic [DRIVES-1:0] in_data_void;
   logic reg_request_valid;
   logic reg_request_ready;
   logic [63:0] reg_request_data;

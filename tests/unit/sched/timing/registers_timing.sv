@@ -9,6 +9,8 @@ module registers_timing
   input  stream_t request_tag_in,
   input  logic response_ready_in,
   input  count_t [WRITE_PORTS-1:0] held_in,
+  input  count_t [DRIVES-1:0] out_committed_in,
+  input  logic [DRIVES-1:0][4:0] in_packet_rest_in,
   input  count_t free_cells_in,
   input  logic oversize_out_pulse_in,
   input  logic refused_pulse_in,
@@ -33,6 +35,8 @@ module registers_timing
   stream_t request_tag;
   logic response_ready;
   count_t [WRITE_PORTS-1:0] held;
+  count_t [DRIVES-1:0] out_committed;
+  logic [DRIVES-1:0][4:0] in_packet_rest;
   count_t free_cells;
   logic oversize_out_pulse;
   logic refused_pulse;
@@ -57,6 +61,8 @@ module registers_timing
     request_tag <= request_tag_in;
     response_ready <= response_ready_in;
     held <= held_in;
+    out_committed <= out_committed_in;
+    in_packet_rest <= in_packet_rest_in;
     free_cells <= free_cells_in;
     oversize_out_pulse <= oversize_out_pulse_in;
     refused_pulse <= refused_pulse_in;
@@ -85,6 +91,8 @@ module registers_timing
     .drive_out_enable(drive_out_enable),
     .scheduler_enable(scheduler_enable),
     .held(held),
+    .out_committed(out_committed),
+    .in_packet_rest(in_packet_rest),
     .free_cells(free_cells),
     .oversize_out_pulse(oversize_out_pulse),
     .refused_pulse(refused_pulse),
