@@ -11,6 +11,7 @@ module queue_manager
   input  stream_t [WRITE_PORTS-1:0] admit_stream,
   output logic [WRITE_PORTS-1:0] admit_ok,
   output drive_t admit_drive,
+  input  logic [DRIVES-1:0] admit_void,
 
   input  logic [WRITE_PORTS-1:0] append_valid,
   output logic [WRITE_PORTS-1:0] append_ready,
@@ -61,6 +62,8 @@ module queue_manager
   input  count_t [WRITE_PORTS-1:0] quota,
   input  logic [2*STREAMS-1:0] stream_map,
   output count_t [WRITE_PORTS-1:0] held,
+  output count_t [DRIVES-1:0] out_committed,
+  output logic [DRIVES-1:0][4:0] in_packet_rest,
 
   output logic credit_valid,
   input  logic credit_ready,
@@ -109,7 +112,7 @@ module queue_manager
 
   ssb_clock_gate u_held_gate (
     .clk(core_clk),
-    .enable((alloc_grant != '0) || released_valid || admit_valid[PORT_USB] || append_valid[PORT_USB] || srst),
+    .enable((alloc_grant != '0) || released_valid || (admit_valid != '0) || (append_valid != '0) || srst),
     .scan_en(scan_en),
     .gated_clk(held_clock)
   );
@@ -135,13 +138,16 @@ module queue_manager
   end
 
   // admission of usb_in packets against the drive's credits
+  // A packet whose first beat was taken on usb_in before its drive's restore
+  // event was taken on usb_out is refused, since it was sent on a credit from
+  // before the reset.
   logic [DRIVES-1:0][3:0] credits;
   logic usb_admit;
   logic usb_consume;
 
   assign admit_drive = stream_map[2 * admit_stream[PORT_USB] +: 2];
   assign admit_ready[PORT_USB] = 1'b1;
-  assign admit_ok[PORT_USB] = !usb_link_down && (credits[admit_drive] != '0);
+  assign admit_ok[PORT_USB] = !usb_link_down && !admit_void[admit_drive] && (credits[admit_drive] != '0);
   assign usb_admit = admit_valid[PORT_USB];
   assign usb_consume = usb_admit && admit_ok[PORT_USB];
 
@@ -196,6 +202,46 @@ module queue_manager
           held_out[drive] <= held_out[drive] - 1'b1;
         end
       end
+    end
+  end
+
+  // bulk-out cells held or reserved by credits and the packet in progress
+  always_comb begin
+    for (int drive = 0; drive < DRIVES; drive++) begin
+      logic [4:0] rest;
+      rest = (open_valid && (open_drive == 2'(drive))) ? 5'd16 - open_cells : 5'd0;
+      out_committed[drive] = held_out[drive] + {2'd0, credits[drive], 4'd0} + 10'(rest);
+    end
+  end
+
+  // cells that each drive in packet in progress can still take
+  logic [DRIVES-1:0] in_open;
+  logic [DRIVES-1:0][4:0] in_cells;
+
+  always_ff @(posedge held_clock) begin
+    if (srst) begin
+      in_open <= '0;
+      in_cells <= '0;
+    end else begin
+      for (int drive = 0; drive < DRIVES; drive++) begin
+        if (admit_valid[drive + 1] && admit_ready[drive + 1]) begin
+          in_open[drive] <= 1'b1;
+          in_cells[drive] <= '0;
+        end else begin
+          if (append_valid[drive + 1] && append_ready[drive + 1]) begin
+            in_open[drive] <= 1'b0;
+          end
+          if (alloc_grant[drive + 1]) begin
+            in_cells[drive] <= in_cells[drive] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int drive = 0; drive < DRIVES; drive++) begin
+      in_packet_rest[drive] = in_open[drive] ? 5'd16 - in_cells[drive] : 5'd0;
     end
   end
 

@@ -91,6 +91,7 @@ module ssb
   logic in_data_valid;
   logic in_data_ready;
   beat_t in_data;
+  logic [DRIVES-1:0] in_data_void;
   logic reg_request_valid;
   logic reg_request_ready;
   logic [63:0] reg_request_data;
@@ -201,6 +202,8 @@ module ssb
   // configuration
   count_t [WRITE_PORTS-1:0] quota;
   count_t [WRITE_PORTS-1:0] held;
+  count_t [DRIVES-1:0] out_committed;
+  logic [DRIVES-1:0][4:0] in_packet_rest;
   logic [2*STREAMS-1:0] stream_map;
   logic [DRIVES-1:0] drive_in_enable;
   logic [DRIVES-1:0] drive_out_enable;
@@ -249,6 +252,7 @@ module ssb
     .in_data_valid(in_data_valid),
     .in_data_ready(in_data_ready),
     .in_data(in_data),
+    .in_data_void(in_data_void),
     .reg_request_valid(reg_request_valid),
     .reg_request_ready(reg_request_ready),
     .reg_request_data(reg_request_data),
@@ -281,6 +285,7 @@ module ssb
     .core_clk(core_clk),
     .srst(srst),
     .scan_en(scan_en),
+    .link_down(usb_link_down),
     .beat_valid(in_data_valid),
     .beat_ready(in_data_ready),
     .beat(in_data),
@@ -499,6 +504,7 @@ module ssb
     .admit_stream(admit_stream),
     .admit_ok(admit_ok),
     .admit_drive(admit_drive),
+    .admit_void(in_data_void),
     .append_valid(append_valid),
     .append_ready(append_ready),
     .append_stream(append_stream),
@@ -537,6 +543,8 @@ module ssb
     .quota(quota),
     .stream_map(stream_map),
     .held(held),
+    .out_committed(out_committed),
+    .in_packet_rest(in_packet_rest),
     .credit_valid(credit_valid),
     .credit_ready(credit_ready),
     .credit_drive(credit_drive),
@@ -629,6 +637,8 @@ module ssb
     .drive_out_enable(drive_out_enable),
     .scheduler_enable(scheduler_enable),
     .held(held),
+    .out_committed(out_committed),
+    .in_packet_rest(in_packet_rest),
     .free_cells(free_cells),
     .oversize_out_pulse(oversize_pulse[0]),
     .refused_pulse(refused_pulse[0]),
