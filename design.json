@@ -89,7 +89,8 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=duplex +seed=2",
-      "+test=old_credits"
+      "+test=old_credits",
+      "+test=quota_credits"
     ]
   },
   "spec": "doc/specification.rst",
