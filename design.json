@@ -88,7 +88,9 @@
       "+test=registers",
       "+test=malformed",
       "+test=backpressure",
-      "+test=duplex +seed=2"
+      "+test=duplex +seed=2",
+      "+test=old_credits",
+      "+test=quota_credits"
     ]
   },
   "spec": "doc/specification.rst",
