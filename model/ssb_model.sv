@@ -261,16 +261,23 @@ package ssb_model;
       return word;
     endfunction
 
+    function int held_by_drive(int drive);
+      int total;
+      total = 0;
+      foreach (bulk_out[drive][i]) begin
+        if (bulk_out[drive][i].epoch == epoch) begin
+          total += cells_of(bulk_out[drive][i].bytes);
+        end
+      end
+      return total;
+    endfunction
+
     function int held_expected(int port);
       int total;
       total = 0;
       if (port == 0) begin
         for (int k = 0; k < DRIVES; k++) begin
-          foreach (bulk_out[k][i]) begin
-            if (bulk_out[k][i].epoch == epoch) begin
-              total += cells_of(bulk_out[k][i].bytes);
-            end
-          end
+          total += held_by_drive(k);
         end
       end else begin
         for (int s = 0; s < STREAMS; s++) begin
@@ -328,11 +335,21 @@ package ssb_model;
 
     function bit quota_accepted(int port, int value);
       int total;
+      int share;
       if (value < ((port == 0) ? USB_QUOTA_MINIMUM : DRIVE_QUOTA_MINIMUM)) begin
         return 0;
       end
-      total = 0;
-      for (int p = 0; p < WRITE_PORTS; p++) begin
+      // usb_in counts what each drive commits beyond its share, credits
+      // outstanding included; packets in progress are left out, so a write
+      // is judged exactly only while no packet is in flight
+      total = (port == 0) ? value : quota[0];
+      share = total / DRIVES;
+      for (int k = 0; k < DRIVES; k++) begin
+        int committed;
+        committed = held_by_drive(k) + CREDIT_CELLS * credit[k];
+        total += (committed > share) ? committed - share : 0;
+      end
+      for (int p = 1; p < WRITE_PORTS; p++) begin
         int held;
         int limit;
         held = held_expected(p);
