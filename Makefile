@@ -56,9 +56,9 @@ SIGNOFF_ARGS ?=
 signoff: kit-check $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run signoff/ssb.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in scan-check xcheck xcheck-netlist floorplan-check-placed floorplan-check gds-check clock-check ir-split \
-	    power-breakdown scan-selftest xcheck-selftest xcheck-netlist-case floorplan-check-case gds-check-case clock-check-case ir-split-case \
-	    power-breakdown-case kit-check-case; do \
+	for check in scan-check xcheck xcheck-netlist floorplan-check-placed floorplan-check gds-check clock-check scan-en-check ir-split \
+	    power-breakdown scan-selftest xcheck-selftest xcheck-netlist-case floorplan-check-case gds-check-case clock-check-case \
+	    scan-en-check-case ir-split-case power-breakdown-case kit-check-case; do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || { echo "own check failed: $$check"; status=1; }; \
 	done; \

@@ -1,6 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: xcheck xcheck-selftest xcheck-netlist xcheck-netlist-case scan-check scan-selftest gds-check gds-check-case clock-check clock-check-case ir-split ir-split-case
+.PHONY: xcheck xcheck-selftest xcheck-netlist xcheck-netlist-case scan-check scan-selftest gds-check gds-check-case clock-check clock-check-case ir-split ir-split-case scan-en-check scan-en-check-case
 
 # four-state simulation of the rtl
 XCHECK_DIR ?= $(CHECKS_ROOT)/build/xcheck
@@ -178,6 +178,41 @@ clock-check-case: $(CLOCK_CASE_DATABASE)
 	  grep "^FAIL tree_$$clock: .*so there is no tree" $(OWN_CHECKS_DIR)/clock/case_no_tree.log || { echo "3_4_place.odb: $$clock not caught"; exit 1; }; \
 	done
 	@echo "3_4_place.odb: fails as expected"
+
+# worst setup and hold slack from scan_en to each clock at the slow, typical
+# and fast corners, one session a corner, with the flow's constraints, where
+# scan_en is free. the routed block is read with sign-off's SPEF files and
+# any other stage with placement estimates (make scan-en-check
+# CHECK_STAGE=3_4_place).
+SCAN_EN_STAGE ?= $(CHECK_STAGE)
+SCAN_EN_DATABASE = $(CHECKS_ROOT)/build/flow/results/$(SCAN_EN_STAGE).odb
+SCAN_EN_PARASITICS ?= $(if $(filter 6_final,$(SCAN_EN_STAGE)),$(CLOCK_SPEF_DIR),estimate)
+scan_en_run = python3 $(CHECKS_ROOT)/scripts/checks/scan_en_check.py --database $(SCAN_EN_DATABASE) \
+	--parasitics $(SCAN_EN_PARASITICS) --platform $(CHECKS_ROOT)/build/platform/asap7 --sdc $(1) --out $(2)
+
+scan-en-check: $(SCAN_EN_DATABASE)
+	$(call scan_en_run,$(CHECKS_ROOT)/constraints/ssb_flow.sdc,$(OWN_CHECKS_DIR)/scan_en)
+
+# a copy of the constraints whose scan_en input delays take 20,000 ps, more
+# than either multicycle allows, must fail setup to both clocks at every corner
+SCAN_EN_CASE_DIR = $(OWN_CHECKS_DIR)/scan_en_case
+scan-en-check-case: $(SCAN_EN_DATABASE)
+	@mkdir -p $(SCAN_EN_CASE_DIR)/constraints
+	@cp $(CHECKS_ROOT)/constraints/ssb_flow.sdc $(CHECKS_ROOT)/constraints/ssb_common.sdc $(SCAN_EN_CASE_DIR)/constraints/
+	@sed -i 's/-max $$scan_budget \(-add_delay \)\?\[get_ports scan_en\]/-max 20000 \1[get_ports scan_en]/' \
+	  $(SCAN_EN_CASE_DIR)/constraints/ssb_common.sdc
+	@edits=$$(diff $(CHECKS_ROOT)/constraints/ssb_common.sdc $(SCAN_EN_CASE_DIR)/constraints/ssb_common.sdc | grep -c '^>'); \
+	if [ "$$edits" != 2 ]; then echo "late_scan_en: $$edits lines edited, not the two scan_en input delays"; exit 1; fi
+	@if $(call scan_en_run,$(SCAN_EN_CASE_DIR)/constraints/ssb_flow.sdc,$(SCAN_EN_CASE_DIR)/check) \
+	    > $(SCAN_EN_CASE_DIR)/check.log 2>&1; then \
+	  cat $(SCAN_EN_CASE_DIR)/check.log; echo "late_scan_en: the check passed a scan_en input delay of 20,000 ps"; exit 1; \
+	fi
+	@cat $(SCAN_EN_CASE_DIR)/check.log
+	@for clock in core_clk usb_clk; do for corner in slow typical fast; do \
+	  grep -q "^FAIL scan_en: $$corner: setup/$$clock: -" $(SCAN_EN_CASE_DIR)/check.log || \
+	    { echo "late_scan_en: setup to $$clock at the $$corner corner not caught"; exit 1; }; \
+	done; done
+	@echo "late_scan_en: fails as expected"
 
 # split of sign-off's static drop between the mesh and the rails, read from
 # the voltage files of its ir check
