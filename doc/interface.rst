@@ -92,7 +92,7 @@ A data packet carries 1 to 1,024 bytes.
      - ``drvk_in``
      - Stream ``tid``. It leaves on ``usb_out`` with ``tuser`` 0 and the same ``tid`` when the host has primed the stream.
 
-Packets of one stream leave in the order in which their last beats arrived. Packets from different streams on one drive out port also leave in arrival order, because each drive has one bulk-out queue. Order between streams on ``usb_out`` is set by the scheduler.
+Packets that one drive in port sends for a stream leave in the order of their last beats. The order between packets that different drive in ports send for one stream is free. Packets from different streams on one drive out port also leave in arrival order, because each drive has one bulk-out queue. Order between streams on ``usb_out`` is set by the scheduler.
 
 Register packets
 ^^^^^^^^^^^^^^^^
@@ -118,7 +118,7 @@ A register request is one beat on ``usb_in`` with ``tuser`` 1, ``tlast`` 1 and `
      - ``tid``
      - Returned in the response.
 
-A write has no response. Each read is answered by one beat on ``usb_out`` with ``tuser`` 1, ``tlast`` 1, ``tkeep`` 0xFF, ``tid`` equal to the request's tag, ``tdata[11:0]`` the address, ``tdata[15]`` 0, ``tdata[16]`` 1 when the address is not a register, and ``tdata[63:32]`` the value read (0 for an address that is not a register). Responses leave between data packets, in request order. Bits not listed are 0 in responses and ignored in requests.
+A write has no response. Each read is answered by one beat on ``usb_out`` with ``tuser`` 1, ``tlast`` 1, ``tkeep`` 0xFF, ``tid`` equal to the request's tag, ``tdata[11:0]`` the address, ``tdata[15]`` 0, ``tdata[16]`` 1 when the address is not a register, and ``tdata[63:32]`` the value read (0 for an address that is not a register). Responses leave between data packets, in request order. ``usb_in`` can hold ``tready`` low while a response waits for the bulk-in packet on ``usb_out`` to end, and packets behind the request wait with it. With ``usb_out_tready`` high, such a stall lasts at most 135 ``usb_clk`` cycles. A read that follows a packet on ``usb_in`` may be answered before the packet's error is counted. Bits not listed are 0 in responses and ignored in requests.
 
 Event packets
 ^^^^^^^^^^^^^
@@ -144,32 +144,32 @@ An event is one beat with ``tuser`` 2, ``tlast`` 1 and ``tkeep`` 0xFF. ``tdata[7
 Malformed packets
 ^^^^^^^^^^^^^^^^^
 
-A packet on ``usb_in`` is malformed when it is a register or event packet of more than one beat or with ``tkeep`` other than 0xFF, when its ``tuser`` is 3, when it is an event with an unknown code, or when it is a data packet of zero bytes. A malformed packet is discarded up to and including its ``tlast`` and counted in ``ERR_MALFORMED``. A zero-byte data packet is malformed and uses no credit. A drive in packet of zero bytes is discarded and counted in ``ERR_EMPTY``.
+A packet on ``usb_in`` is malformed when it is a register or event packet of more than one beat or with ``tkeep`` other than 0xFF, when its ``tuser`` is 3, when it is an event other than prime, or when it is a data packet of zero bytes. A malformed packet is discarded up to and including its ``tlast`` and counted in ``ERR_MALFORMED``. A malformed packet cut by a USB reset before its ``tlast`` is counted once the block has seen that it is malformed. A zero-byte data packet is malformed and uses no credit. A drive in packet of zero bytes is discarded and counted in ``ERR_EMPTY``.
 
 Bulk-in scheduling
 ------------------
 
-A stream holds data once the last beat of a bulk-in packet for it has been written. A stream that holds data and has no credit gets one ERDY event on ``usb_out``. Another ERDY is sent for it only after a prime has arrived for it and it again holds data with no credit.
+A stream holds data once the last beat of a bulk-in packet for it has been written. A stream that holds data, has no credit, and is not selected or bursting gets one ERDY event on ``usb_out``. Another ERDY is sent for it only after a prime has arrived for it and it again holds data with no credit.
 
 A prime event adds its packet credit to the stream's credit, up to 31. A prime with credit 0 withdraws the stream's credit. The scheduler selects one stream per cycle among the streams that hold data, have credit and are neither queued nor bursting, in rotating priority over the stream numbers. A selected stream gets one burst of up to 16 packets, limited by its credit and by the packets it holds when the burst starts, and the burst's packets are taken from its credit. Bursts follow one another on ``usb_out`` without idle beats while data is available. A stream that still holds data and credit after its burst is selected again in its turn.
 
-A drive in packet longer than 1,024 bytes is cut after 1,024 bytes. The rest of it, up to its ``tlast``, is discarded, the cut is counted in ``ERR_OVERSIZE_IN``, and the packet leaves on ``usb_out`` with ``tuser`` 3 on its last beat, so the link controller discards it.
+A drive in packet longer than 1,024 bytes is cut after 1,024 bytes. The rest of it, up to its ``tlast``, is discarded, the cut is counted in ``ERR_OVERSIZE_IN``, and the packet leaves on ``usb_out`` as 128 beats, with ``tuser`` 3 on the 128th, so the link controller discards it.
 
 Bulk-out flow control
 ---------------------
 
 Bulk-out data is flow-controlled by packet credits for each drive. The link controller must start a data packet for drive k only against a credit that it has received for drive k and not yet used. Each credit reserves 16 cells (1,024 bytes) of the drive's share of the ``usb_in`` quota, so a credited packet never waits for a cell and ``usb_in`` never stalls on the buffer.
 
-A credit event with restore 0 adds its count to the link controller's credits for that drive. A credit event with restore 1 replaces them with its count. The block issues a new credit for drive k whenever the share has 16 cells that are neither held by a bulk-out packet of drive k nor reserved by a credit or by a packet in progress, and each drive has at most ``share / 16`` credits outstanding. The share is a quarter of ``QUOTA_USB``.
+A credit event with restore 0 adds its count to the link controller's credits for that drive. A credit event with restore 1 replaces them with its count. The block issues a new credit for drive k whenever the share has 16 cells that are neither held by a bulk-out packet of drive k nor reserved by a credit or by a packet in progress, and each drive has at most ``share / 16`` credits outstanding. The share is a quarter of ``QUOTA_USB``. Credits issued against a share that a later ``QUOTA_USB`` write lowered stay valid, since that write is accepted only with them counted, and the drive gets no new credit until its committed cells are 16 below the new share. Until those credits are used and their packets have left ``drvk_out``, the read-ahead bound below holds against the share in force when they were issued.
 
 A cell stops being held when the drive out port has read all of its bytes from the buffer, which can be before they leave on ``drvk_out``. The port reads ahead by at most three 16-byte beats and holds one 8-byte word in each of its two output registers, and each of these holds bytes of one cell only. So at most 5 cells of drive k count as free while some of their bytes are still in the port. At any time the drive's unused credits and the packets started on them (16 cells each), together with the cells of its bulk-out packets that have not wholly left ``drvk_out``, exceed the share by at most 5 cells.
 
-After every reset of either domain, the block sends one restore event for each drive, drive 0 first, before any data packet or ERDY event. A data packet that arrives for a drive with no credit outstanding, including one that the link controller started on a credit from before a reset, is discarded up to its ``tlast`` and counted in ``ERR_NO_CREDIT``. A data packet longer than 1,024 bytes is discarded whole, its cells are returned, and it is counted in ``ERR_OVERSIZE_OUT``.
+After every reset of either domain, the block sends one restore event for each drive, drive 0 first, before any data packet or ERDY event. A data packet that arrives for a drive with no credit outstanding, including one whose first beat is taken on ``usb_in`` before the restore event of its drive is taken on ``usb_out``, is discarded up to its ``tlast`` and counted in ``ERR_NO_CREDIT``. A data packet longer than 1,024 bytes is discarded whole, its cells are returned, and it is counted in ``ERR_OVERSIZE_OUT``. A packet for a drive with no credit is counted in ``ERR_NO_CREDIT`` alone, whatever its length.
 
 Quotas
 ------
 
-Each write port (``usb_in`` and the four drive in ports) holds at most its quota of cells. A drive in port admits a packet into the buffer only while it holds at most its quota less 16 cells. Until then the packet waits in the port, which takes at most 7 beats of it before it holds ``tready`` low, and the port takes the rest once cells are released. The reset quotas add up to the cells built, so every port always has its quota free.
+Each write port (``usb_in`` and the four drive in ports) holds at most its quota of cells. A drive in port admits a packet into the buffer only while it holds at most its quota less 16 cells. Until then the packet waits in the port, which takes at most 7 beats in all before it holds ``tready`` low, and the port takes the rest once cells are released. The reset quotas add up to the cells built, so every port always has its quota free.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +187,12 @@ Each write port (``usb_in`` and the four drive in ports) holds at most its quota
      - 192
      - 48
 
-A quota write is refused, and counted in ``ERR_QUOTA``, when the new value is below the port's minimum (64 for ``usb_in``, 16 for a drive) or when the sum over all five ports of the larger of quota and cells held would exceed the cells built. A refused write leaves the quota unchanged.
+A quota write is refused, and counted in ``ERR_QUOTA``, when the new value is below the port's minimum (64 for ``usb_in``, 16 for a drive) or when the five ports' terms would add up to more than the cells built. A refused write leaves the quota unchanged. A drive in port's term is the larger of its quota and the cells it holds plus the rest of its packet in progress (16 cells less those it has taken). The term of ``usb_in`` is ``QUOTA_USB`` plus, for each drive, the amount by which the drive's committed cells exceed its share. A drive's committed cells are those held by its bulk-out packets, 16 for each credit outstanding and the rest of its packet in progress. The share is a quarter of the new ``QUOTA_USB`` when that register is written.
 
 Registers
 ---------
 
-Registers are 32 bits wide, addressed by word. Counters are 16 bits, stop at 0xFFFF and are cleared by a write of any value. Bits not listed read as 0.
+Registers are 32 bits wide, addressed by word. Counters are 16 bits, stop at 0xFFFF and are cleared by a write of any value. Bits not listed read as 0 and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ Registers are 32 bits wide, addressed by word. Counters are 16 bits, stop at 0xF
      - ``CONTROL``
      - RW
      - 0x1FF
-     - Bits 3:0 enable drive in ports 0 to 3, bits 7:4 enable drive out ports 0 to 3, bit 8 enables the scheduler. A disabled in port holds ``tready`` low after its current packet. A disabled out port starts no new packet. A disabled scheduler selects no stream.
+     - Bits 3:0 enable drive in ports 0 to 3, bits 7:4 enable drive out ports 0 to 3, bit 8 enables the scheduler. A disabled in port holds ``tready`` low after its current packet. A disabled out port finishes every packet that it has begun to read and starts no further packet. It can begin to read a packet while up to 256 bytes of the packets ahead of it are still to leave ``drvk_out``. A disabled scheduler selects no stream.
    * - 0x002
      - ``CELLS``
      - RO
@@ -276,7 +276,7 @@ Registers are 32 bits wide, addressed by word. Counters are 16 bits, stop at 0xF
      - ``CUT_PACKETS``
      - counter
      - 0
-     - Bulk-in packets discarded by the core because the USB domain entered reset while they were being sent or read.
+     - Bulk-in packets discarded by the core because the USB domain entered reset while they were being sent or read. Packets already wholly in the ``usb_out`` FIFO are not counted.
    * - 0x017
      - ``CUT_BEATS``
      - RO
@@ -299,10 +299,10 @@ Entering reset is a handshake. The domain whose reset input falls first lowers t
 
 A packet cut by a reset is closed, never left open:
 
-* On ``usb_out``, a beat that is waiting when the core domain enters reset stays valid until it is taken. The packet is then ended by one beat with ``tlast`` 1, ``tkeep`` 0 and ``tuser`` 3.
+* On ``usb_out``, a beat that is waiting when the core domain enters reset stays valid until it is taken. The packet is then ended by one beat with ``tlast`` 1, ``tkeep`` 0, ``tuser`` 3 and the packet's ``tid``.
 * On ``usb_in``, when the core domain enters reset inside a packet, the USB side discards the beats of that packet up to and including its ``tlast`` and counts them in ``CUT_BEATS``. No fragment reaches a drive.
 * A bulk-out or bulk-in packet that the core had not finished receiving is dropped and its cells are returned.
-* When the USB domain enters reset while the core is sending a bulk-in packet, the core discards the rest of that packet, and of any packet that it had begun to read behind it, even after the USB domain has returned. Each of these packets is removed from its stream and counted in ``CUT_PACKETS``. The core also withdraws every stream's credit, and after the USB domain returns it sends the restore events and an ERDY for every stream that holds data, before any data packet.
+* When the USB domain enters reset while the core is sending a bulk-in packet, the core discards the rest of that packet, and of any packet that it had begun to read behind it, even after the USB domain has returned. Each of these packets is removed from its stream and counted in ``CUT_PACKETS``. Bulk-in packets already wholly in the ``usb_out`` FIFO are lost with the USB domain's reset and are not counted. The core also withdraws every stream's credit, and after the USB domain returns it sends the restore events and an ERDY for every stream that holds data, before any data packet.
 
 The minimum reset pulse and the cycle from which each port takes a transfer after the reset input rises are given below.
 
@@ -345,7 +345,7 @@ Latency and rate
 
 The ready-to-FIFO figure is measured from a prime beat taken on ``usb_in`` for a stream that already holds a packet, to that stream's first data beat valid on ``usb_out``, less the two minimum latencies above (3 ``usb_clk`` and 2 ``core_clk`` cycles, 12.1 ns), in ``core_clk`` cycles rounded up. Because only minimums are taken off, the figure can only overstate the core's part.
 
-A drive port takes or sends one beat in every cycle for packets of 64 bytes or more. Shorter packets leave cycles without a transfer, because each packet has a fixed cost in the shared logic behind the port. A drive in packet is appended to its stream only after its last data write has completed, and the port cannot finish the next packet before that append. A drive out port starts a packet only after the end-of-packet entry of the one before has been read and its remove has been answered.
+A drive port with the other ports idle takes or sends one beat in every cycle for packets of 64 bytes or more. Ports busy at once share the queue manager and the bank pairs, so each then moves less. Shorter packets leave cycles without a transfer, because each packet has a fixed cost in the shared logic behind the port. A drive in packet is appended to its stream only after its last data write has completed, and the port cannot finish the next packet before that append. A drive out port starts a packet only after the end-of-packet entry of the one before has been read and its remove has been answered.
 
 The table gives the rate of drive 0 with every other port idle, from the testbench run ``short`` (``make bench-run TEST=short``, seed 1), which sends 24 packets of each length each way and counts every cycle from the first beat to the last. Drive out packets are queued while ``drv0_out_tready`` is low, so the port never waits for bulk-out data. Seeds 2 and 3 stay within 0.04 of these figures. The ports unit testbench (``make unit``, cases ``drive_in_rate`` and ``drive_out_rate``), whose models of the neighbouring units answer sooner than the block's own, gives the higher figures in parentheses.
 

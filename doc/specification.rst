@@ -135,7 +135,7 @@ All channels are valid/ready. The requester holds valid and its payload until re
      - Meaning
      - Timing as built
    * - ``admit_*``
-     - Admission at a packet's first beat. A drive port is ready while it holds at most its quota less 16 cells, and ``admit_ok`` is 1. For ``usb_in``, ``admit_ready`` is 1, ``admit_drive`` is the mapped drive, and ``admit_ok`` is 1 when that drive has a credit and the link is up.
+     - Admission at a packet's first beat. A drive port is ready while it holds at most its quota less 16 cells, and ``admit_ok`` is 1. For ``usb_in``, ``admit_ready`` is 1, ``admit_drive`` is the mapped drive, and ``admit_ok`` is 1 when that drive has a credit, the link is up, and the packet's first beat was taken on ``usb_in`` after the drive's restore event was taken on ``usb_out``. The ``usb_out`` reader keeps one void flag for each drive, set while the USB side flushes and cleared when that drive's restore event is taken, and the ingress FIFO carries the four flags with each first beat. The ``usb_in`` writer counts a refusal in ``ERR_NO_CREDIT`` only when the link is up.
      - Answered in the cycle of the request.
    * - ``alloc_request``, ``alloc_grant``, ``alloc_cell``
      - A level request for one cell. A grant is a one-cycle pulse with the cell.
@@ -483,7 +483,7 @@ A packet cut by the other domain's reset is closed, never left open.
 - Core reset, ``usb_out``. The USB side holds the waiting beat until it is taken, then sends one beat with ``tlast`` 1, ``tkeep`` 0 and ``tuser`` 3 before anything else.
 - Core reset, ``usb_in``. The USB side marks the open packet and, once ``usb_in_tready`` returns, discards its beats up to and including ``tlast``, counting them in a 16-bit saturating counter that ``CUT_BEATS`` reads.
 - USB reset, ingress. The core side closes a data packet left open on ``in_data`` with one beat of kind 3, and the ``usb_in`` writer drops the packet and returns its cells.
-- USB reset, egress. While ``usb_link_down`` is high, the egress writer takes and drops ``out_data`` up to the end of the packet in progress, and takes and drops responses and events. The burst packer starts no further packet of its burst. It drops every packet in progress while ``usb_link_down`` is high, the one on ``out_data`` and any that its cell reader has begun behind it, each up to its last beat, also when the link has returned by then. Without this, a short USB reset let the next packet leave ahead of the restore events. Each dropped packet is still removed and its cells released, and each is counted in ``CUT_PACKETS``. The scheduler clears all credits and queued bursts and the ERDY-sent flags, and when the link returns it sends ERDY for each nonempty stream. The queue manager zeroes the credits and sends four restore events, drive 0 first.
+- USB reset, egress. While ``usb_link_down`` is high, the egress writer ends the packet in progress at the first cycle without a beat on ``out_data``, so no later packet is taken as its rest, and it takes and drops responses and events. The burst packer starts no further packet of its burst, and a start that waits for its cell reader is withdrawn, so that packet stays in its stream. It drops every packet in progress while ``usb_link_down`` is high, the one on ``out_data`` and any that its cell reader has begun behind it, each up to its last beat, also when the link has returned by then. Without this, a short USB reset let the next packet leave ahead of the restore events. Each dropped packet is still removed and its cells released, and each is counted in ``CUT_PACKETS``. The scheduler clears all credits and queued bursts and the ERDY-sent flags, and when the link returns it sends ERDY for each nonempty stream. The queue manager zeroes the credits and sends four restore events, drive 0 first.
 
 Modes
 ^^^^^
@@ -504,7 +504,7 @@ Modes
      - ``scan_en`` = 1
      - both 10,000 ps
 
-Both mode files read ``constraints/ssb_common.sdc``. The flow's file ``constraints/ssb_flow.sdc`` leaves ``scan_en`` free, so that timing repair also fixes hold on the shift paths. There the paths from ``scan_en`` get eight functional cycles, because ``scan_en`` changes only while the clocks stand between shift and capture (run 004).
+Both mode files read ``constraints/ssb_common.sdc``. The flow's file ``constraints/ssb_flow.sdc`` leaves ``scan_en`` free, so that timing repair also fixes hold on the shift paths. There the paths from ``scan_en`` get the whole cycles of each clock that fit in one 10,000 ps shift period, because ``scan_en`` changes only while the clocks stand between shift and capture: 8 for setup and 7 for hold at ``core_clk``, 3 and 2 at ``usb_clk`` (9,600 ps). The sign-off modes hold ``scan_en`` by case analysis, so ``make scan-en-check`` times these paths on the routed block at the slow, typical and fast corners, and ``make signoff`` fails on a negative slack.
 
 Scan and clock gating
 ^^^^^^^^^^^^^^^^^^^^^
