@@ -332,7 +332,7 @@ Latency and rate
 
    * - Item
      - Value
-   * - ready flag to first beat written into the ``usb_out`` FIFO, without contention
+   * - ready flag (select request) to first beat written into the ``usb_out`` FIFO, without contention
      - at most 12 core cycles
    * - bulk-in rate on ``usb_out`` and bulk-out rate on ``usb_in`` at once, sustained
      - at least 19 Gbps each
@@ -343,7 +343,7 @@ Latency and rate
    * - minimum latency from a beat written into the ``usb_out`` FIFO to ``usb_out_tvalid``
      - 2 ``usb_clk`` cycles (6.4 ns)
 
-The ready-to-FIFO figure is measured from a prime beat taken on ``usb_in`` for a stream that already holds a packet, to that stream's first data beat valid on ``usb_out``, less the two minimum latencies above (3 ``usb_clk`` and 2 ``core_clk`` cycles, 12.1 ns), in ``core_clk`` cycles rounded up. Because only minimums are taken off, the figure can only overstate the core's part.
+The ready-to-FIFO figure is the core's part, from the first cycle in which a primed stream that holds data requests the scheduler's select (2 ``core_clk`` cycles after its prime reaches the scheduler) to the write of its first data beat into the ``usb_out`` FIFO. Seen at the ports, from a prime beat taken on ``usb_in`` to the stream's first data beat valid on ``usb_out``, less the two minimum latencies above (3 ``usb_clk`` and 2 ``core_clk`` cycles, 12.1 ns), the same path takes 11 to 14 core cycles, depending on the phases at the two crossings. The testbench reports the worst case of the core's part over every phase of ``usb_clk`` against ``core_clk`` as ``ready_to_fifo_cycles``.
 
 A drive port with the other ports idle takes or sends one beat in every cycle for packets of 64 bytes or more. Ports busy at once share the queue manager and the bank pairs, so each then moves less. Shorter packets leave cycles without a transfer, because each packet has a fixed cost in the shared logic behind the port. A drive in packet is appended to its stream only after its last data write has completed, and the port cannot finish the next packet before that append. A drive out port starts a packet only after the end-of-packet entry of the one before has been read and its remove has been answered.
 

@@ -301,7 +301,7 @@ The ready flag is the ``nonempty`` bit of a primed stream, with the packer idle.
 
 The path takes 8 cycles against at most 12, as budgeted. The chain read of the head cell is issued in cycle 4 and answered in cycle 6, in time to tag the first beat in cycle 7. If that read gives way to a free-list pop, the first beat is late by the same number of cycles. Any stage added to this path, for example in the crossbars after placement, is entered in this table.
 
-The testbench measures the path from the ports, by the method and with the minimum latencies given in *Interface*, section *Latency and rate*, and reports 11 core cycles against at most 12. The figure also holds the two cycles from ``prime_valid`` to the stream's first request and the clock phases at both crossings, which that method does not take off.
+The testbench's ``latency`` run cannot see inside the block, so it places both ends from the port events, with one trial at each of the 25 places where a ``usb_clk`` edge falls in the ``core_clk`` period. A crossing resolves in its first cycle in simulation, so the prime reaches ``prime_valid`` at a known edge and the first request follows two cycles later. The egress FIFO write is only known to lie in the ``usb_clk`` period before its minimum latency to ``usb_out_tvalid``, and the run takes the latest ``core_clk`` edge in it. The worst case over the trials is printed as ``ready_to_fifo_cycles``. It can overstate the 8 cycles above by 2, never understate them.
 
 Memories
 --------
@@ -892,8 +892,8 @@ The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project
      - The workload with ``drv0_out_tready`` low for 50 us. Drives 1 to 3 keep their rate, primes and register reads are taken within the stated bound, and drive 0 drains in order afterwards.
      - Pass
    * - ``latency``
-     - A stream that holds a packet is primed without contention. Prints ``ready_to_fifo_cycles``, measured from port events as stated in *Interface*, section *Latency and rate*.
-     - Pass, 11 core cycles
+     - A stream that holds a packet is primed without contention, once at each of the 25 phases of ``usb_clk`` against ``core_clk``, with packets of 1,024 and 64 bytes. Prints the worst case as ``ready_to_fifo_cycles`` (see *Ready-to-FIFO latency*), and fails if a phase is missing.
+     - Pass, 10 core cycles at most
    * - ``resets`` (seeds 1 and 2)
      - Each reset alone at the minimum length in mid-traffic at 16 phase offsets of the other clock, and both together at 8, with an access in the first cycle after each reset ends. Both seeds start from random register and memory contents (Verilator's random reset). Checks the stop edges and first-transfer windows of *Interface*, section *Resets*, that no ``tready`` is high while the logic behind it is in reset, that no beat appears that was never sent, and that the restore events come first.
      - Pass, also on seeds 3 to 9
