@@ -88,7 +88,8 @@
       "+test=registers",
       "+test=malformed",
       "+test=backpressure",
-      "+test=duplex +seed=2"
+      "+test=duplex +seed=2",
+      "+test=usbcut"
     ]
   },
   "spec": "doc/specification.rst",
