@@ -89,7 +89,8 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=duplex +seed=2",
-      "+test=usbcut"
+      "+test=usbcut",
+      "+test=usbprime"
     ]
   },
   "spec": "doc/specification.rst",
