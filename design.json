@@ -90,7 +90,8 @@
       "+test=backpressure",
       "+test=duplex +seed=2",
       "+test=usbcut",
-      "+test=usbprime"
+      "+test=usbprime",
+      "+test=usbcredit"
     ]
   },
   "spec": "doc/specification.rst",
