@@ -90,7 +90,10 @@
       "+test=backpressure",
       "+test=duplex +seed=2",
       "+test=old_credits",
-      "+test=quota_credits"
+      "+test=quota_credits",
+      "+test=usbcut",
+      "+test=usbprime",
+      "+test=usbcredit"
     ]
   },
   "spec": "doc/specification.rst",
