@@ -80,20 +80,15 @@
       "+test=workload",
       "+test=stall",
       "+test=latency",
-      "+test=resets +verilator+rand+reset+2",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=abort",
-      "+test=quota",
+      "+test=resets +verilator+rand+reset+2 +then=usbcut",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +then=usbprime",
+      "+test=abort +then=old_credits",
+      "+test=quota +then=quota_credits",
       "+test=race",
       "+test=registers",
-      "+test=malformed",
+      "+test=malformed +then=usbcredit",
       "+test=backpressure",
-      "+test=duplex +seed=2",
-      "+test=old_credits",
-      "+test=quota_credits",
-      "+test=usbcut",
-      "+test=usbprime",
-      "+test=usbcredit"
+      "+test=duplex +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -876,7 +876,7 @@ The unit syntheses exceed the first estimates of about 50,000 instances and 9,50
 Verification
 ------------
 
-The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project's macro models, and the sign-off command runs all twelve of them (``signoff run signoff/ssb.toml --only lock,design,bench,mutants``). The Murphi models run with ``make model`` outside CI. The results below are those of the design at 6 bank pairs.
+The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project's macro models, and the sign-off command runs all twelve of them (``signoff run signoff/ssb.toml --only lock,design,bench,mutants``). A run can carry a second test, named with ``+then=NAME``. Between the two, both resets are held for the minimum length, and the reference model and the bench's own state start again as at power-on, so the second test sees the same block as a run of its own. Each test ends with its own drain, register and scoreboard checks. The Murphi models run with ``make model`` outside CI. The results below are those of the design at 6 bank pairs.
 
 .. list-table::
    :header-rows: 1
@@ -894,14 +894,17 @@ The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project
    * - ``latency``
      - A stream that holds a packet is primed without contention, once at each of the 25 phases of ``usb_clk`` against ``core_clk``, with packets of 1,024 and 64 bytes. Prints the worst case as ``ready_to_fifo_cycles`` (see *Ready-to-FIFO latency*), and fails if a phase is missing.
      - Pass, 10 core cycles at most
-   * - ``resets`` (seeds 1 and 2)
-     - Each reset alone at the minimum length in mid-traffic at 16 phase offsets of the other clock, and both together at 8, with an access in the first cycle after each reset ends. Both seeds start from random register and memory contents (Verilator's random reset). Checks the stop edges and first-transfer windows of *Interface*, section *Resets*, that no ``tready`` is high while the logic behind it is in reset, that no beat appears that was never sent, and that the restore events come first.
-     - Pass, also on seeds 3 to 9
-   * - ``abort``
-     - A core reset at every beat position of a ``usb_out`` packet, with and without back-pressure, under an AXI4-Stream protocol checker, and a ``usb_in`` packet cut by a core reset, of which no fragment reaches a drive.
+   * - ``resets`` (seed 1), then ``usbcut``
+     - ``resets``: each reset alone at the minimum length in mid-traffic at 16 phase offsets of the other clock, and both together at 8, with an access in the first cycle after each reset ends. It starts from random register and memory contents (Verilator's random reset). Checks the stop edges and first-transfer windows of *Interface*, section *Resets*, that no ``tready`` is high while the logic behind it is in reset, that no beat appears that was never sent, and that the restore events come first. ``usbcut``: a USB reset during a 1,024-byte bulk-in packet on ``usb_out`` cuts and counts that packet alone, and every stream behind it keeps its packet until its next prime.
+     - Pass, ``resets`` also on seeds 3 to 9
+   * - ``resets`` (seed 2), then ``usbprime``
+     - ``resets`` as above, from seed 2. ``usbprime``: after USB resets in random traffic, and after a reset that cuts a packet while a stream's start waits behind it with every drive port busy, no bulk-in packet leaves before its stream is primed again.
      - Pass
-   * - ``quota``
-     - All drives fill their quotas with unprimed data before any prime, then a bulk-out packet is accepted and delivered, then the primed bursts leave. Quota writes refused and accepted.
+   * - ``abort``, then ``old_credits``
+     - ``abort``: a core reset at every beat position of a ``usb_out`` packet, with and without back-pressure, under an AXI4-Stream protocol checker, and a ``usb_in`` packet cut by a core reset, of which no fragment reaches a drive. ``old_credits``: after a core reset, packets sent on credits from before it are discarded and counted in ``ERR_NO_CREDIT``, and packets on the restored credits are delivered.
+     - Pass
+   * - ``quota``, then ``quota_credits``
+     - ``quota``: all drives fill their quotas with unprimed data before any prime, then a bulk-out packet is accepted and delivered, then the primed bursts leave. Quota writes refused and accepted. ``quota_credits``: the drive quotas are written up into the cells that the issued credits reserve and the drive in ports fill them, and ``usb_in`` must still take every credited packet with no beat waiting more than 100 ns.
      - Pass
    * - ``race``
      - A second packet completing in each cycle around the read of the first packet's last cell, for the packer and for the out port of drive 2. Each packet is delivered once and in order, and ``FREE`` plus the ``HELD`` registers equal the cells built at idle.
@@ -909,8 +912,8 @@ The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project
    * - ``registers``
      - Reset values, reads and writes during traffic, map writes with packets in flight, counter clear, response order and tags, and the unmapped-address bit.
      - Pass
-   * - ``malformed``
-     - Each kind of malformed ``usb_in`` packet, oversize and creditless bulk-out packets, oversize and empty drive in packets, and their counters.
+   * - ``malformed``, then ``usbcredit``
+     - ``malformed``: each kind of malformed ``usb_in`` packet, oversize and creditless bulk-out packets, oversize and empty drive in packets, and their counters. ``usbcredit``: a credited packet cut or dropped by a USB reset near its last beat is not counted in ``ERR_NO_CREDIT``.
      - Pass
    * - ``backpressure``
      - Random ``tready`` on all out ports, and back-to-back bursts from different drives' streams limited by prime credit.
