@@ -151,18 +151,18 @@ Findings of the second review
    * - R2
      - After a core reset alone the link controller still holds the stop state that it had for a drive, and nothing after the reset releases it, so bulk-out to that drive stays stopped.
      - High
-     - After every core reset and every USB reset, the block sends a credit restore event for each of the four drives before any data. A restore replaces the link controller's credit count for that drive.
-     - ``resets``
+     - After every core reset and every USB reset, the block sends a credit restore event for each of the four drives before any data. A restore replaces the link controller's credit count for that drive, and a packet whose first beat is taken on ``usb_in`` before its drive's restore event is taken on ``usb_out`` is refused.
+     - ``resets``, and ``old_credits`` in the ``abort`` run
    * - R3
      - A USB reset alone arrives while a bulk-in packet is being sent. When the USB side returns, the rest of the packet goes out and the link controller takes it as a whole packet. ERDY events pending at the reset are lost, so streams that hold data are never primed again.
      - High
      - While the USB side is in reset, the core side discards every bulk-in packet in progress to its end, also after the USB side has returned (removed, released and counted in ``CUT_PACKETS``), and clears every prime and credit of the scheduler. When the USB side returns, it sends ERDY again for every stream that holds data and restores the credit state of every drive.
-     - ``resets``, and the link-down cases in ``tests/unit/ports`` (two packets in progress are both dropped and counted)
+     - ``resets`` with ``usbcut`` and ``usbprime``, and the link-down cases in ``tests/unit/ports`` (two packets in progress are both dropped and counted)
    * - R4
      - A quota write moves quota away from a port that still holds more cells than its new quota. The other ports' quotas and the cells held then exceed the buffer, so a port within its quota can get no cell.
      - Medium
      - A quota write is refused and counted when the ports' terms would add up to more than the cells built, or when it goes below the port's minimum. The terms count the cells that outstanding credits and packets in progress reserve, as *Interface*, section *Quotas* gives.
-     - ``registers`` and ``quota``
+     - ``registers``, and ``quota`` with ``quota_credits``
    * - R5
      - A writer drops a packet and releases its cells while its last data write still waits at a busy bank. The cell is granted again, and the late write overwrites the new packet's data.
      - High

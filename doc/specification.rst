@@ -876,7 +876,7 @@ The unit syntheses exceed the first estimates of about 50,000 instances and 9,50
 Verification
 ------------
 
-The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project's macro models, and the sign-off command runs all twelve of them (``signoff run signoff/ssb.toml --only lock,design,bench,mutants``). A run can carry a second test, named with ``+then=NAME``. Between the two, both resets are held for the minimum length, and the reference model and the bench's own state start again as at power-on, so the second test sees the same block as a run of its own. Each test ends with its own drain, register and scoreboard checks. The Murphi models run with ``make model`` outside CI. The results below are those of the design at 6 bank pairs.
+The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project's macro models, and the sign-off command runs all twelve of them (``signoff run signoff/ssb.toml --only lock,design,bench,mutants``). A run can carry a second test, named with ``+then=NAME``. Between the two, both resets are held for the minimum length, and the reference model and the bench's own state start again as at power-on, so the second test starts from the reset state, as a run of its own does. Each test ends with its own drain, register and scoreboard checks. The Murphi models run with ``make model`` outside CI. The results below are those of the design at 6 bank pairs.
 
 .. list-table::
    :header-rows: 1
