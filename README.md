@@ -44,29 +44,29 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It first holds the installed kit to its manifest, then runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone of commit 8f5a42f ran it in 17 minutes on 15 cores.
+It first holds the installed kit to its manifest, then runs the sign-off command on the lock, design description, testbench, coverage and mutants, the four-state check with its bad cases, the proof of the asynchronous FIFO pair, synthesis through global placement with the flow's gates, the early sign-off run on that placement, and the floorplan check with its bad case. A clean clone of commit 4a33900 ran it in 28 minutes on 15 cores, shared with a detailed route on 8 threads (8f5a42f: 17 minutes on an otherwise idle machine).
 
     make signoff
 
-rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, and the split of the static drop between mesh and rails. It also splits sign-off's power into memories, clock network, flops, hold cells and other logic (`make power-breakdown`, with the release 1.2 bars) and checks the kit again. Run 035 ran it in one piece from a fresh clone in 4 hours 4 minutes on 15 cores, shared with a second whole run for the first 2 hours 40 minutes, with two ECO rounds (run 033: 3 hours 34 minutes, run 031: 3 hours 9 minutes).
+rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` whole and then the project's own checks, each with its bad input: scan shift through every chain of the final netlist, four-state reset simulation on the RTL and on the final netlist, floorplan and utilization at placement and after routing (with the SLVT share and the M6 and M7 strap shares), layers of the GDS, clock-tree insertion and skew at every corner, setup and hold of the `scan_en` paths under the flow's multicycles at every corner, and the split of the static drop between mesh and rails. It also splits sign-off's power into memories, clock network, flops, hold cells and other logic (`make power-breakdown`, with the release 1.2 bars) and checks the kit again. Run 035 ran it in one piece from a fresh clone in 4 hours 4 minutes on 15 cores, shared with a second whole run for the first 2 hours 40 minutes, with two ECO rounds (run 033: 3 hours 34 minutes, run 031: 3 hours 9 minutes).
 
 | target | what it does |
 |---|---|
-| `make bench-all`, `make bench-run TEST=name`, `make bench-case` | the twelve testbench runs, or one (Verilator), and the bench's bad cases |
+| `make bench-all`, `make bench-run TEST=name`, `make bench-case` | the twelve testbench runs, five of which run a second test after the first (`+then=NAME`), or one run (Verilator, `THEN=name` for a second test), and the bench's bad cases |
 | `make unit` | unit testbenches of the buffer, allocator, ports, USB adapter, scheduler and registers |
 | `make formal` | SBY proof of the asynchronous FIFO pair with independent resets |
 | `make model` | the two Murphi models and their planted faults (outside CI, about 5 minutes) |
 | `make xcheck`, `make xcheck-netlist`, `make scan-check` | four-state reset check (Icarus) on the RTL and on the final netlist, scan shift through every chain of a gate netlist |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | flow stages, each saving a database under `build/flow/results` |
 | `make handoff`, `make handoff-check` | GDS, netlist, plain SDC per mode and corner, the technology set-up script, SPEF and Liberty at each corner and the LEF abstract under `build/handoff`, and each view read back in a fresh session |
-| `make floorplan-check`, `make floorplan-check-placed`, `make gds-check`, `make clock-check`, `make ir-split`, `make power-breakdown`, `make kit-check` | own checks on a database, the GDS, the clock trees, sign-off's voltage files, sign-off's power and activity, and the installed kit, each with a `-case` target that must fail |
+| `make floorplan-check`, `make floorplan-check-placed`, `make gds-check`, `make clock-check`, `make scan-en-check`, `make ir-split`, `make power-breakdown`, `make kit-check` | own checks on a database, the GDS, the clock trees, the `scan_en` paths, sign-off's voltage files, sign-off's power and activity, and the installed kit, each with a `-case` target that must fail |
 | `make picture-routed` | the layout picture above |
 
 `build/` is created by the flow and is never committed.
 
 ## RTL freeze
 
-The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.2 changes it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 035, against the 48% from which the outline was fixed.
+The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.3 changes it to repair five faults in its reset, credit and quota logic, with the same ports and register map (`runs/037-rtl-repairs.rst`). Release 1.2 changed it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 035, against the 48% from which the outline was fixed.
 
 ## Tools
 
