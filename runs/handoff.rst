@@ -1,5 +1,32 @@
-Hand-off views of runs 021, 023, 028, 031, 033 and 035 and their read-back
-==========================================================================
+Hand-off views of runs 021, 023, 028, 031, 033, 035 and 037 and their read-back
+===============================================================================
+
+Run 037
+-------
+
+``make handoff`` wrote the views from run 037's final database (27 minutes,
+beside sign-off on the same build), the build of release 1.3, which is not
+signed off (the goal for clock skew stays open; every slack item and the
+hold goal pass). Each corner's views are written in an openroad session of
+its own. ``make handoff-check`` read each of them back in fresh sessions (13
+minutes), and every read-back passed.
+
+.. code-block:: text
+
+   signoff_match: passed
+   gds: passed
+   lef: passed
+   figure func slow setup: 14.4 ps, sign-off 14.4 ps
+   figure func slow hold: 26.4 ps, sign-off 26.4 ps
+   figure shift slow setup: 738.7 ps, sign-off 738.7 ps
+   figure func typical setup: 286.7 ps, sign-off 286.7 ps
+   figure func typical hold: 16.8 ps, sign-off 16.8 ps
+   figure func fast setup: 367.5 ps, sign-off 367.5 ps
+   figure func fast hold: 8.6 ps, sign-off 8.6 ps
+   figure shift fast setup: 978.2 ps, sign-off 978.2 ps
+   liberty_slow: passed (inputs setup: view less flat slack 15.4 to 33.4 ps; outputs setup -3.7 to -1.0 ps)
+   liberty_typical: passed (inputs hold: view less flat slack 7.4 to 19.0 ps)
+   liberty_fast: passed (inputs hold: view less flat slack 5.5 to 15.0 ps)
 
 Run 035
 -------

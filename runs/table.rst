@@ -311,3 +311,11 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - not run
      - not read
+   * - 037 RTL repairs for resets, credits and quotas
+     - whole layout; sign-off at 79bc0a5 on its build, SIGNOFF OPEN (skew goal)
+     - +14.4 (sign-off)
+     - 0
+     - +8.6
+     - 0 (global route)
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,555
