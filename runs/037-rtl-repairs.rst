@@ -214,6 +214,25 @@ Sign-off::
      - 77,712
      - 78,824
 
+``make scan-en-check`` on the routed block, with sign-off's parasitics::
+
+    clock     corner         setup      hold   endpoints
+    core_clk  slow         +6707.7     +70.7       16064
+    core_clk  typical      +7199.2     +49.6       16064
+    core_clk  fast         +7456.9     +37.5       16064
+    usb_clk   slow         +6392.7   +1082.9        1553
+    usb_clk   typical      +6846.2    +903.7        1553
+    usb_clk   fast         +7083.6    +812.8        1553
+    pass scan_en: no negative setup or hold slack from scan_en to either clock at any corner
+
+The other own checks on this build: ``scan-check``, ``xcheck``,
+``xcheck-netlist``, ``floorplan-check-placed`` (47.0% of the L), ``floorplan-check``
+(10.7% SLVT, straps 29.4% and 23.4%), ``gds-check`` and ``ir-split`` pass;
+``clock-check`` fails on insertion (289.0 to 373.9 ps at the slow corner) and
+skew (84.9 ps), and ``power-breakdown`` on 2,715 clock buffers and 1,909 hold
+cells, each in ``signoff/pending``. Their bad-input ``-case`` targets were not
+run on this build.
+
 The bench runs took 45 s in sign-off, beside the other checks, against the 40 s
 that sign-off asks for; ``make bench-all`` gave 24 s for the twelve at a load
 of about 9. The static drop on VDD rose from 1.08% to 1.59% at nearly the same

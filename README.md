@@ -4,39 +4,40 @@
 
 ![Routed block](runs/routed.png)
 
-The routed block of run 035: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
+The routed block of run 037: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
 
 ## Targets and results
 
-The figures come from run 035: `make signoff` in one piece from a fresh clone of commit c5595f6 with an empty `build/`, unless a row says otherwise. Sign-off is `signoff run signoff/ssb.toml`, and its verdict for run 035 is **SIGNOFF FAIL: 27 checks pass**. Every setup and hold figure passes at every corner in both modes, and so does the hold goal; `goals` failed on the skew goal and because the hold goal's row in `signoff/pending` had nothing left to cover. Run again on the same build with that row removed, sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open (the skew goal), and the record check finds all 20 recorded figures. Release 1.2 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
+The figures come from run 037, release 1.3's build (section below): the layout of `make signoff` from a fresh clone of commit 2f67717 with an empty `build/`, and sign-off and the own checks by `make signoff` at commit 79bc0a5 on that build, unless a row says otherwise. Its verdict is **SIGNOFF OPEN: 27 checks pass**, and only `goals` is open, on the skew goal. Every setup and hold figure passes at every corner in both modes, and so does the hold goal. Release 1.3 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup, slow corner, func / shift | >= +10 ps in func (release 1.2 goal), >= 0 | +13.6 / +749.2 ps, TNS 0 (typical +332.5 / +898.2, fast +400.8 / +980.2) | run 035, sign-off |
-| hold, slow / typical / fast corner (both modes) | >= 0, and >= +8.3 ps at the fast corner (release 1.2 goal) | +22.2 / +17.0 / +8.5 ps (+4.2 ps at the fast corner in run 033, -13.3 in run 031) | run 035, sign-off |
-| power at the typical corner (estimate) | <= 60 mW (release 1.2 goal) | 35.2 mW (76.0 in run 028) | run 035, sign-off `power` |
-| standard-cell power (estimate) | <= 9.0 mW (release 1.2) | 8.15 mW (13.9 in run 028, 8.12 in run 033) | run 035, `make power-breakdown` |
-| core_clk skew, slow corner | <= 62.5 ps (release 1.2 goal) | **93.6 ps** sign-off, registers only; 94.4 ps with the memories (107.4 in run 028) | run 035, sign-off `goals`, `make clock-check` |
-| core_clk insertion, slow corner | <= 300 ps (release 1.2) | **283.0 to 377.3 ps** (283.2 to 390.6 in run 028) | run 035, `make clock-check` |
-| buffers and inverters on the clock network | <= 1,200 (release 1.2) | **2,714**, with 259 gates and no dummy load (2,329, 146 and 1,360 in run 028) | run 035, `make power-breakdown` |
-| cells inserted by hold repair | <= 1,200 (release 1.2) | **1,809** (3,056 in run 028) | run 035, `make power-breakdown` |
-| SLVT share of instances | <= 28% | 10.0% (10.7% at placement) | run 035, `make floorplan-check` |
-| static IR drop per rail | <= 3% | 1.08% VDD (7.54 mV), 0.95% VSS (6.65 mV) at 35.2 mW (estimates) | run 035, sign-off `ir` |
-| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 035, `make floorplan-check` |
-| no shapes on M8, M9, V7, V8 | none | none | run 035, `make gds-check` |
-| DRC (kit deck, classes beyond a stock block's), router markers | none | 0, 0 router markers (131,782 stock markers, not judged) | run 035, sign-off |
-| LVS | clean | clean (0 shorts, 0 of 88,457 nets open) | run 035, sign-off |
-| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 035, sign-off `goals` |
-| clock-pin slew, typical corner | <= 60 ps | 40.9 ps | run 035, sign-off `clocks` |
-| slew, capacitance and fanout | within the limits | within them at every corner | run 035, sign-off `electrical` |
-| utilization over the L at placement | <= 48% | 46.6% | run 035, `make floorplan-check-placed` |
-| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 11 | run 035, bench `latency` |
-| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 035, bench `workload` |
-| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 035, bench `workload` |
+| setup, slow corner, func / shift | >= +10 ps in func (release 1.2 goal), >= 0 | +14.4 / +738.7 ps, TNS 0 (typical +286.7 / +893.7, fast +367.5 / +978.2) | run 037, sign-off |
+| hold, slow / typical / fast corner (both modes) | >= 0, and >= +8.3 ps at the fast corner (release 1.2 goal) | +26.4 / +16.8 / +8.6 ps | run 037, sign-off |
+| scan_en paths under the flow's multicycles, every corner | >= 0 | setup +6,392.7 ps at least (usb_clk, slow), hold +37.5 ps at least (core_clk, fast) | run 037, `make scan-en-check` |
+| power at the typical corner (estimate) | <= 60 mW (release 1.2 goal) | 35.3 mW (76.0 in run 028) | run 037, sign-off `power` |
+| standard-cell power (estimate) | <= 9.0 mW (release 1.2) | 8.30 mW (13.9 in run 028, 8.15 in run 035) | run 037, `make power-breakdown` |
+| core_clk skew, slow corner | <= 62.5 ps (release 1.2 goal) | **83.1 ps** sign-off, registers only; 84.9 ps with the memories (93.6 in run 035, 107.4 in run 028) | run 037, sign-off `goals`, `make clock-check` |
+| core_clk insertion, slow corner | <= 300 ps (release 1.2) | **289.0 to 373.9 ps** (283.0 to 377.3 in run 035) | run 037, `make clock-check` |
+| buffers and inverters on the clock network | <= 1,200 (release 1.2) | **2,715**, with 259 gates and no dummy load (2,329, 146 and 1,360 in run 028) | run 037, `make power-breakdown` |
+| cells inserted by hold repair | <= 1,200 (release 1.2) | **1,909** (3,056 in run 028) | run 037, `make power-breakdown` |
+| SLVT share of instances | <= 28% | 10.7% (11.3% at placement) | run 037, `make floorplan-check` |
+| static IR drop per rail | <= 3% | 1.59% VDD (11.1 mV), 1.00% VSS (7.0 mV) at 35.3 mW (estimates) | run 037, sign-off `ir` |
+| M6 and M7 tracks taken by straps | <= 30% | 29.4% and 23.4% | run 037, `make floorplan-check` |
+| no shapes on M8, M9, V7, V8 | none | none | run 037, `make gds-check` |
+| DRC (kit deck, classes beyond a stock block's), router markers | none | 0, 0 router markers (131,660 stock markers, not judged) | run 037, sign-off |
+| LVS | clean | clean (0 shorts, 0 opens) | run 037, sign-off |
+| die area (locked goal) | <= 57,600 um2 | 57,600 um2 (240 x 240 um) | run 037, sign-off `goals` |
+| clock-pin slew | within the limit | within it at every corner | run 037, sign-off `clocks` |
+| slew, capacitance and fanout | within the limits | within them at every corner | run 037, sign-off `electrical` |
+| utilization over the L at placement | <= 48% | 47.0% (46.6% in run 035) | run 037, `make floorplan-check-placed` |
+| ready flag to first beat into the usb_out FIFO | <= 12 core cycles | 10 at most over the 25 phases of `usb_clk` against `core_clk` (8 as built) | run 037, bench `latency` |
+| bulk-in rate, sustained | >= 19 Gbps | 19.78 Gbps | run 037, bench `workload` |
+| bulk-out rate, sustained | >= 19 Gbps | 19.94 Gbps | run 037, bench `workload` |
 
-Bold figures miss their bar and stand in `signoff/pending`. The clock trees, from `make clock-check` on sign-off's parasitics: core_clk reaches its pins at 283.0 to 377.3 ps at the slow corner (skew 94.4 ps), 210.0 to 278.7 ps at the typical corner (68.7 ps) and 169.1 to 230.3 ps at the fast corner (61.3 ps), memories included; usb_clk at 150.1 to 191.8 ps at the slow corner (41.7 ps).
+Bold figures miss their bar and stand in `signoff/pending`. The clock trees, from `make clock-check` on sign-off's parasitics: core_clk reaches its pins at 289.0 to 373.9 ps at the slow corner (skew 84.9 ps), 217.3 to 285.9 ps at the typical corner (68.6 ps) and 177.5 to 237.1 ps at the fast corner (59.7 ps), memories included; usb_clk at 159.9 to 208.3 ps at the slow corner (48.4 ps).
 
-Bench figures come from the twelve bench runs, which pass on the RTL and, in sign-off's gatesim, on the synthesized and the final netlist from three random starts and from all ones. Figures that rest on the memories' typical-only views (power, the static drop and every path through a memory) are estimates.
+Bench figures come from the twelve bench runs, which pass on the RTL and, in sign-off's gatesim, on the synthesized and the final netlist from three random starts and from all ones. The bench runs took 45 s together in sign-off, beside other checks, where sign-off asks for under 40 s. Figures that rest on the memories' typical-only views (power, the static drop and every path through a memory) are estimates.
 
 ## Using it
 
@@ -83,11 +84,37 @@ The installed ASAP7 platform is held to a SHA-256 manifest, `scripts/platform/ki
 - `doc/design_review.rst`: faults found by reviewing the plan, and how each is closed.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv` with the figures of the last whole sign-off run.
 
+## Release 1.3
+
+Release 1.3 repairs five faults of the RTL in its reset, credit and quota logic, and the flow's multicycle on `scan_en`. Each fault was shown at the ports from input that *Interface* allows, each repair has a bench test that fails on the RTL before it (commit 4ba6f00) and passes after it, and the block was laid out once, in run 037 (`runs/037-rtl-repairs.rst`):
+
+| fault | repair | test |
+|---|---|---|
+| a USB reset during a bulk-in packet dropped the next good packet uncounted, and a burst start waiting in the packer was dropped inside the link-down | the egress writer ends the cut packet when the link is down and no beat comes, and the packer withdraws a waiting start | `usbcut`, in the first `resets` run |
+| after a USB reset, a packet whose start had waited in the packer left with no prime | the same waiting start | `usbprime`, in the second `resets` run |
+| after a core reset alone, packets on old credits were taken and packets on the restored credits discarded | a void flag for each drive in the USB domain, cleared when its restore event is taken on `usb_out` and carried with each first beat through the ingress FIFO | `old_credits`, in the `abort` run |
+| quota writes taken while credits were out let credited packets wait, and `usb_in` deadlocked | the refusal check counts the cells that credits outstanding and packets in progress reserve (*Interface*, section *Quotas*) | `quota_credits`, in the `quota` run |
+| a credited packet caught by a USB reset was counted in `ERR_NO_CREDIT` | only refusals with the link up are counted | `usbcredit`, in the `malformed` run |
+
+The bench allows twelve runs, so each new test runs after an existing test of its topic in the same run (`+then=NAME`), with both resets between. The multicycle from `scan_en` in the flow's constraints now matches its reason at each clock, 8 cycles at `core_clk` and 3 at `usb_clk` (it allowed 8 `usb_clk` cycles, 25.6 ns, before), and `make scan-en-check` times those paths on the routed block at every corner. The `latency` run now reports the core's part of the ready-to-FIFO path, the worst case over every phase of the two clocks.
+
+Its build is run 037: `make signoff` from a fresh clone of commit 2f67717 with an empty `build/`, which laid the block out in 5 hours 26 minutes, with two ECO rounds. That commit's model still had the old quota rule, so its sign-off step was stopped as it began, and `make -o build/flow/results/1_synth.v signoff SIGNOFF_ARGS=--record` ran on the same build at commit 79bc0a5, whose flow inputs are the same (its `design.json` differs in its bench runs only, which the `-o` keeps from starting synthesis again). The own checks' sub-makes do not inherit `-o`, so the first that needed the placement started synthesis again; it was stopped before it wrote anything, and the remaining own checks ran one at a time on the same build with `design.json` dated back before the netlist. Sign-off gave **SIGNOFF OPEN: 27 checks pass**, and only `goals` is open, on the skew goal (83.1 ps against 62.5). Every slack item passes at every corner in both modes, the hold goal too, and bench, gatesim, coverage and mutants pass with the new tests. Release 1.3 is therefore not signed off. The hand-off views under `build/handoff` were written from this build, and `make handoff-check` read them back (`runs/handoff.rst`).
+
+Open rows of `signoff/pending` after run 037, with the causes given in release 1.2's section:
+
+| row | figure (run 037) |
+|---|---|
+| `ssb:goals:clock_skew_ns` | 83.1 ps against 62.5 ps |
+| `clock_network_cells` | 2,715 against 1,200 |
+| `hold_cells` | 1,909 against 1,200 |
+| `core_clk_tree` | insertion 373.9 ps against 300 ps, skew with the memories 84.9 ps against 62.5 ps |
+| `unit_ports_small_packets` | drive 0 takes 0.39 and 0.71 beats per cycle at 16 and 32 bytes |
+
 ## Release 1.2
 
-Release 1.2 recovers power at the clock. Its build is run 035, `make signoff` in one piece from commit c5595f6 (`runs/035-eco-estimates-and-merged-leaves.rst`). Its sign-off gave SIGNOFF FAIL, 27 checks pass: `goals` failed on the skew goal, and on the hold goal's row in `signoff/pending`, which had nothing left to cover, since the hold goal passes at +8.5 ps. Run again on the same build with that row removed and the skew row brought to run 035's figure (`signoff/pending` below; its other rows are the project's own and do not enter sign-off), sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open (the skew goal), and the record check finds all 20 recorded figures. It is not signed off. Release 1.1's commit (41ff61f) and section stay as they were, and `make signoff` at that commit rebuilds the signed-off block. `runs/signoff.csv` holds run 035's figures. The hand-off views under `build/handoff` were written from run 035's build and read back by `make handoff-check` (`runs/handoff.rst`).
+Release 1.2 recovers power at the clock. Its build is run 035, `make signoff` in one piece from commit c5595f6 (`runs/035-eco-estimates-and-merged-leaves.rst`). Its sign-off gave SIGNOFF FAIL, 27 checks pass: `goals` failed on the skew goal, and on the hold goal's row in `signoff/pending`, which had nothing left to cover, since the hold goal passes at +8.5 ps. Run again on the same build with that row removed and the skew row brought to run 035's figure (`signoff/pending` below; its other rows are the project's own and do not enter sign-off), sign-off gives SIGNOFF OPEN: 28 checks pass, only `goals` is open (the skew goal), and the record check finds all 20 recorded figures. It is not signed off. Release 1.1's commit (41ff61f) and section stay as they were, and `make signoff` at that commit rebuilds the signed-off block. `runs/signoff.csv` held run 035's figures until run 037. The hand-off views of release 1.2 were written from run 035's build and read back by `make handoff-check` (`runs/handoff.rst`).
 
-`main` has two ECO changes after run 035 (commits 61d657e and 6bb0082): each round's clock-slew buffers go in after the incremental global route starts, since a clock leaf made before it may get no global route (run 036 failed on this), and the incremental route writes no congestion report. So `make signoff` at `main` does not rebuild run 035's block exactly; at c5595f6 it does, within the variation that `flow/flow.mk` describes.
+`main` has two ECO changes after run 035 (commits 61d657e and 6bb0082): each round's clock-slew buffers go in after the incremental global route starts, since a clock leaf made before it may get no global route (run 036 failed on this), and the incremental route writes no congestion report. So `make signoff` after c5595f6 does not rebuild run 035's block exactly; at c5595f6 it does, within the variation that `flow/flow.mk` describes.
 
 The memory clock gates, the register gates and the tree's changes are described in *Specification*, section *Clock gating for power*. The saving at the memories counts only because the memories' views charge every clock edge. A real macro that gates its own clock while its chip enable is low would save less, and the block's power and static drop remain estimates.
 
@@ -157,4 +184,4 @@ Closed since, and shown by run 028:
 
 Run 026 (commit bf34517) was the first to pass every slack item; its sign-off failed only because the `ssb:slack` row of `signoff/pending` had nothing left under it, and the row was removed. The same record tells how three of the kit's fast-corner sequential libraries were found edited by an earlier trial run outside the flow (the cause of the STA-1111 warnings from run 024 on), how they were restored, and why run 027 was stopped and run 028 started on the restored kit.
 
-Open: the rows of release 1.2 above, and the small-packet rate of the drive ports. The rise of the core_clk skew from 92.0 ps (run 023) to 107.4 ps (run 028) was traced in run 029 to the tree builder's latency balancing: it grows a tree of its own for the clock gates and puts chains of delay buffers ahead of the register tree's root to match it (`runs/029-memory-clock-gates.rst`).
+Open: the rows of release 1.3 above, and the small-packet rate of the drive ports. The rise of the core_clk skew from 92.0 ps (run 023) to 107.4 ps (run 028) was traced in run 029 to the tree builder's latency balancing: it grows a tree of its own for the clock gates and puts chains of delay buffers ahead of the register tree's root to match it (`runs/029-memory-clock-gates.rst`).
