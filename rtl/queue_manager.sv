@@ -215,25 +215,30 @@ module queue_manager
   end
 
   // cells that each drive in packet in progress can still take
-  logic [DRIVES-1:0] in_open;
+  // A drive port admits its next packet before the append of the one before,
+  // so the packets admitted and not yet appended are counted, up to two.
+  logic [DRIVES-1:0][1:0] in_pending;
   logic [DRIVES-1:0][4:0] in_cells;
 
   always_ff @(posedge held_clock) begin
     if (srst) begin
-      in_open <= '0;
+      in_pending <= '0;
       in_cells <= '0;
     end else begin
       for (int drive = 0; drive < DRIVES; drive++) begin
-        if (admit_valid[drive + 1] && admit_ready[drive + 1]) begin
-          in_open[drive] <= 1'b1;
+        logic admitted;
+        logic appended;
+        admitted = admit_valid[drive + 1] && admit_ready[drive + 1];
+        appended = append_valid[drive + 1] && append_ready[drive + 1];
+        if (admitted && !appended) begin
+          in_pending[drive] <= in_pending[drive] + 1'b1;
+        end else if (!admitted && appended) begin
+          in_pending[drive] <= in_pending[drive] - 1'b1;
+        end
+        if (admitted) begin
           in_cells[drive] <= '0;
-        end else begin
-          if (append_valid[drive + 1] && append_ready[drive + 1]) begin
-            in_open[drive] <= 1'b0;
-          end
-          if (alloc_grant[drive + 1]) begin
-            in_cells[drive] <= in_cells[drive] + 1'b1;
-          end
+        end else if (alloc_grant[drive + 1]) begin
+          in_cells[drive] <= in_cells[drive] + 1'b1;
         end
       end
     end
@@ -241,7 +246,7 @@ module queue_manager
 
   always_comb begin
     for (int drive = 0; drive < DRIVES; drive++) begin
-      in_packet_rest[drive] = in_open[drive] ? 5'd16 - in_cells[drive] : 5'd0;
+      in_packet_rest[drive] = (in_pending[drive] != '0) ? 5'd16 - in_cells[drive] : 5'd0;
     end
   end
 
