@@ -654,7 +654,7 @@ Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps 
    * - repair (``5_2_repair``)
      - slew and capacitance, then setup and hold with the margins below, with the routes kept up to date incrementally. The whole design is then routed globally again, because the incremental router has no congestion passes and the hold buffers at the memories' pin edges overflowed it (run 017).
    * - detailed route (``5_3_route``)
-     - detailed route on 8 threads; the ECO follows in the same session
+     - detailed route on 12 threads; the ECO follows in the same session
    * - ECO (``5_4_eco``)
      - parasitics extracted with the kit's rules, then the constraints, a buffer for the far pins of any clock leaf over 50 ps, slew and capacitance, setup (threshold swaps, sizing, pin swaps) and hold with the margins below. Only new and resized cells are legalized, the others are locked. The nets of every cell that is new, moved or of another footprint lose their wires, get new global routes, and are routed again by the router of the first detailed route, which keeps its model of the routed design. In a session of its own the router routed the whole design again from its guides over the existing wires, and stopped on a pin without access (DRT-1231) in runs 019, 022 and 023; in the session it kept the wires of 98.1% of the other nets (run 024's trial). Nets named by violations that the route leaves lose their wires and are routed again, twice at the most. The repair and route run again on the new wires' extraction, up to three rounds, until no setup or hold path fails: a first round's route left three memory inputs at -3.9 ps of hold (run 024's trial), and four endpoints at up to -8.4 ps in run 026, where the second round ended at -1.2 ps and the third at +8.3 ps, because the repair gives the nets that it creates no parasitics until they are routed. From run 035 on, each round estimates every net from the placement before its repair, reads the extracted parasitics over that for the routed nets, and estimates again the clock leaves that it split, so that a net the repair changes is timed on an estimate rather than on its old routed wire (run 033's round kept a split register output at its old 23.5 fF, and that path came out at +2.3 ps after the route); rounds go on until setup passes and the fast-corner hold reaches the specification's 8.3 ps goal, three at the most (run 035: +5.7 ps after the first round, +8.5 after the second). From commit 61d657e on, a round's clock-slew buffers go in after its incremental global route starts, and a net to route again without a global route stops the round (runs 034 and 036 left new clock leaves unrouted). If the route in the session stops, or leaves a violation or a signal net without wires, a second session routes every net of the first round's database again, as runs 019 to 023 did, and its log says so; that route's own violations stay for sign-off to count. The slack of every register and memory endpoint is written before and after, split by whether the endpoint's own net was routed again, and ``make eco-wires`` counts the nets whose wires changed.
    * - threshold swaps (``5_5_vt``)

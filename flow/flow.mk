@@ -28,7 +28,7 @@ ORFS_MAKE = $(MAKE) -f $(ORFS_HOME)/Makefile \
 # repeat exactly: from the same inputs, the tree stage's legalization
 # mirrored 33,579 instances in run 033 and 33,580 in run 035, and the global
 # routes of the two runs differ from there.
-ROUTE_CORES = 8
+ROUTE_CORES = 12
 
 OPENROAD_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_COPY=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -82,7 +82,17 @@ kit-check-case:
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.v
 
-$(FLOW_RESULTS)/1_synth.v: $(PROJECT_ROOT)/flow/config.mk $(wildcard $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/rtl/*.sv) \
+# synthesis reads only the file list of design.json. The list is copied to a
+# file that is rewritten only when its content changes, so that a change to the
+# bench runs or goals does not start the flow again.
+SYNTH_FILE_LIST = $(FLOW_RESULTS)/synth_files.txt
+
+$(SYNTH_FILE_LIST): $(PROJECT_ROOT)/design.json
+	@mkdir -p $(FLOW_RESULTS)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_RESULTS)/1_synth.v: $(PROJECT_ROOT)/flow/config.mk $(SYNTH_FILE_LIST) $(wildcard $(PROJECT_ROOT)/rtl/*.sv) \
 		| $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
 	@mkdir -p $(FLOW_RESULTS)
 	$(ORFS_MAKE) clean_synth
