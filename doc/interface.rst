@@ -187,7 +187,7 @@ Each write port (``usb_in`` and the four drive in ports) holds at most its quota
      - 192
      - 48
 
-A quota write is refused, and counted in ``ERR_QUOTA``, when the new value is below the port's minimum (64 for ``usb_in``, 16 for a drive) or when the five ports' terms would add up to more than the cells built. A refused write leaves the quota unchanged. A drive in port's term is the larger of its quota and the cells it holds plus the rest of its packet in progress (16 cells less those it has taken). The term of ``usb_in`` is ``QUOTA_USB`` plus, for each drive, the amount by which the drive's committed cells exceed its share. A drive's committed cells are those held by its bulk-out packets, 16 for each credit outstanding and the rest of its packet in progress. The share is a quarter of the new ``QUOTA_USB`` when that register is written.
+A quota write is refused, and counted in ``ERR_QUOTA``, when the new value is below the port's minimum (64 for ``usb_in``, 16 for a drive) or when the five ports' terms would add up to more than the cells built. A refused write leaves the quota unchanged. A drive in port's term is the larger of its quota and the cells it holds plus the rest of its packet in progress (16 cells less those it has taken). A drive in packet is in progress from its admission at its first beat until it is appended to its stream. A drive port can admit its next packet before that append, and the rest is then that of the later packet. The term of ``usb_in`` is ``QUOTA_USB`` plus, for each drive, the amount by which the drive's committed cells exceed its share. A drive's committed cells are those held by its bulk-out packets, 16 for each credit outstanding and the rest of its packet in progress. The share is a quarter of the new ``QUOTA_USB`` when that register is written.
 
 Registers
 ---------
