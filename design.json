@@ -85,7 +85,7 @@
       "+test=abort +then=old_credits",
       "+test=quota +then=quota_credits",
       "+test=race",
-      "+test=registers",
+      "+test=registers +then=quota_open",
       "+test=malformed +then=usbcredit",
       "+test=backpressure",
       "+test=duplex +seed=2"

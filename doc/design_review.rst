@@ -162,7 +162,7 @@ Findings of the second review
      - A quota write moves quota away from a port that still holds more cells than its new quota. The other ports' quotas and the cells held then exceed the buffer, so a port within its quota can get no cell.
      - Medium
      - A quota write is refused and counted when the ports' terms would add up to more than the cells built, or when it goes below the port's minimum. The terms count the cells that outstanding credits and packets in progress reserve, as *Interface*, section *Quotas* gives.
-     - ``registers``, and ``quota`` with ``quota_credits``
+     - ``registers`` with ``quota_open``, and ``quota`` with ``quota_credits``
    * - R5
      - A writer drops a packet and releases its cells while its last data write still waits at a busy bank. The cell is granted again, and the late write overwrites the new packet's data.
      - High

@@ -909,8 +909,8 @@ The testbench runs are ``tb/ssb_tb.sv`` with ``+test=NAME``, against the project
    * - ``race``
      - A second packet completing in each cycle around the read of the first packet's last cell, for the packer and for the out port of drive 2. Each packet is delivered once and in order, and ``FREE`` plus the ``HELD`` registers equal the cells built at idle.
      - Pass
-   * - ``registers``
-     - Reset values, reads and writes during traffic, map writes with packets in flight, counter clear, response order and tags, and the unmapped-address bit.
+   * - ``registers``, then ``quota_open``
+     - ``registers``: reset values, reads and writes during traffic, map writes with packets in flight, counter clear, response order and tags, and the unmapped-address bit. ``quota_open``: drive 2's quota is lowered early in one of its packets, and raises of drive 1's quota that fit only without that packet's rest, one of them by a single cell, are refused and counted. The drive in ports then fill their quotas, ``usb_in`` takes every credited packet with the drive out ports held, and the refused raise is taken once drive 2's packets have left.
      - Pass
    * - ``malformed``, then ``usbcredit``
      - ``malformed``: each kind of malformed ``usb_in`` packet, oversize and creditless bulk-out packets, oversize and empty drive in packets, and their counters. ``usbcredit``: a credited packet cut or dropped by a USB reset near its last beat is not counted in ``ERR_NO_CREDIT``.

@@ -146,6 +146,9 @@ package ssb_model;
     int erdy_count [STREAMS];
     int prime_count [STREAMS];
 
+    // a drive in packet admitted and not yet finished, where the bench knows it
+    bit packet_open [WRITE_PORTS];
+
     // the build is unknown until the bench has read CELLS
     function new();
       cells = 0;
@@ -182,6 +185,9 @@ package ssb_model;
       end
       lose_credits();
       clear_erdy();
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        packet_open[p] = 0;
+      end
     endfunction
 
     function void reset_quotas();
@@ -340,8 +346,10 @@ package ssb_model;
         return 0;
       end
       // usb_in counts what each drive commits beyond its share, credits
-      // outstanding included; packets in progress are left out, so a write
-      // is judged exactly only while no packet is in flight
+      // outstanding included. A drive in packet in progress is counted only
+      // where the bench has marked it open, as 16 cells beyond the packets
+      // finished, because the cells it has taken and its rest add up to 16.
+      // A write is judged exactly only while every packet in flight is marked.
       total = (port == 0) ? value : quota[0];
       share = total / DRIVES;
       for (int k = 0; k < DRIVES; k++) begin
@@ -352,7 +360,7 @@ package ssb_model;
       for (int p = 1; p < WRITE_PORTS; p++) begin
         int held;
         int limit;
-        held = held_expected(p);
+        held = held_expected(p) + (packet_open[p] ? cells_of(MAX_PACKET_BYTES) : 0);
         limit = (p == port) ? value : quota[p];
         total += (held > limit) ? held : limit;
       end

@@ -53,7 +53,7 @@ rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` wh
 
 | target | what it does |
 |---|---|
-| `make bench-all`, `make bench-run TEST=name`, `make bench-case` | the twelve testbench runs, five of which run a second test after the first (`+then=NAME`), or one run (Verilator, `THEN=name` for a second test), and the bench's bad cases |
+| `make bench-all`, `make bench-run TEST=name`, `make bench-case` | the twelve testbench runs, six of which run a second test after the first (`+then=NAME`), or one run (Verilator, `THEN=name` for a second test), and the bench's bad cases |
 | `make unit` | unit testbenches of the buffer, allocator, ports, USB adapter, scheduler and registers |
 | `make formal` | SBY proof of the asynchronous FIFO pair with independent resets |
 | `make model` | the two Murphi models and their planted faults (outside CI, about 5 minutes) |
