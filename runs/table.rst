@@ -319,3 +319,11 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - 0 router markers, 0 deck markers beyond the stock classes
      - 13,555
+   * - 038 quota check of the drive in ports
+     - ECO round 1 (stopped in its route); no sign-off
+     - +9.9 (detailed route, before the ECO)
+     - 0
+     - +0.5
+     - 0 (global route)
+     - 0 router markers after the detailed route
+     - 13,535

@@ -8,7 +8,7 @@ The routed block of run 037: the 240 x 240 um L-shaped outline with the link con
 
 ## Targets and results
 
-The figures come from run 037, release 1.3's build (section below): the layout of `make signoff` from a fresh clone of commit 2f67717 with an empty `build/`, and sign-off and the own checks by `make signoff` at commit 79bc0a5 on that build, unless a row says otherwise. Its verdict is **SIGNOFF OPEN: 27 checks pass**, and only `goals` is open, on the skew goal. Every setup and hold figure passes at every corner in both modes, and so does the hold goal. Release 1.3 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
+The figures come from run 037, release 1.3's build (section below), whose RTL lacks release 1.4's repair. They are from the layout of `make signoff` from a fresh clone of commit 2f67717 with an empty `build/`, and sign-off and the own checks by `make signoff` at commit 79bc0a5 on that build, unless a row says otherwise. Its verdict is **SIGNOFF OPEN: 27 checks pass**, and only `goals` is open, on the skew goal. Every setup and hold figure passes at every corner in both modes, and so does the hold goal. Release 1.3 is therefore not signed off. Release 1.1 (run 028, section below) is the signed-off block.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -67,7 +67,7 @@ rebuilds the block from synthesis to GDS, runs `signoff run signoff/ssb.toml` wh
 
 ## RTL freeze
 
-The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.3 changes it to repair five faults in its reset, credit and quota logic, with the same ports and register map (`runs/037-rtl-repairs.rst`). Release 1.2 changed it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 035, against the 48% from which the outline was fixed.
+The RTL was frozen at release 1.0 and stayed so through release 1.1. Release 1.3 changes it to repair five faults in its reset, credit and quota logic, and release 1.4 to repair the quota check of the drive in ports, each with the same ports and register map (`runs/037-rtl-repairs.rst`, `runs/038-quota-in-progress.rst`). Release 1.2 changed it after the freeze, for power only: clock gates on every memory clock and on the registers that the locked workload leaves idle, with the same ports, register names and function (the bench's figures are unchanged). The reason is the duty report of release 1.1 (`runs/power/release-1.1.txt`): the 4,114 free core_clk registers changed in under 1% of cycles and drew 4.0 mW at their clock pins, their tree 3.4 mW more, and the memories' clock pins 38.8 mW. The floorplan uses a 240 x 240 um bounding box (57,600 um2, the locked die-area goal) with the northeast notch of 96 x 96 um cut from x = 144.02 um and y = 143.91 um, which leaves an L of 48,377 um2 for the 16 memories (9,711 um2) and the standard cells. Utilization over the L is 46.6% at placement in run 035, against the 48% from which the outline was fixed.
 
 ## Tools
 
@@ -83,6 +83,14 @@ The installed ASAP7 platform is held to a SHA-256 manifest, `scripts/platform/ki
 - `doc/handoff.rst`: the one-page note of M6 and M7 use and the static IR drop.
 - `doc/design_review.rst`: faults found by reviewing the plan, and how each is closed.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv` with the figures of the last whole sign-off run.
+
+## Release 1.4
+
+Release 1.4 repairs the quota check of the drive in ports. The queue manager kept one flag for each drive's packet in progress, set at admission and cleared on any append of that drive. A drive port admits its next packet before the append of the one before, so that append cleared the flag of the packet now in progress, and a quota write that the rule of *Interface*, section *Quotas*, refuses was taken. With legal traffic after it, `usb_in` deadlocked. The flag is now a count of the drive's packets admitted and not yet appended (commit 5def43a). The bench's `quota_open` test, run after `registers`, fails on the RTL before the repair with 15 errors and passes after it, and the twelve runs pass (`runs/038-quota-in-progress.rst`).
+
+The repaired RTL has not yet been laid out to sign-off. Run 038, `make kit-check gds` from a fresh clone of commit fae9823, routed the block with no violation and had started its ECO when it was stopped, and no sign-off ran on it. The figures in the table above therefore come from run 037, whose RTL lacks this repair, and describe release 1.3's layout.
+
+Synthesis now depends on `design.json`'s file list alone, so a change to the bench runs no longer starts the flow again, and the routing stages run on 12 threads in place of 8.
 
 ## Release 1.3
 
@@ -184,4 +192,4 @@ Closed since, and shown by run 028:
 
 Run 026 (commit bf34517) was the first to pass every slack item; its sign-off failed only because the `ssb:slack` row of `signoff/pending` had nothing left under it, and the row was removed. The same record tells how three of the kit's fast-corner sequential libraries were found edited by an earlier trial run outside the flow (the cause of the STA-1111 warnings from run 024 on), how they were restored, and why run 027 was stopped and run 028 started on the restored kit.
 
-Open: the rows of release 1.3 above, and the small-packet rate of the drive ports. The rise of the core_clk skew from 92.0 ps (run 023) to 107.4 ps (run 028) was traced in run 029 to the tree builder's latency balancing: it grows a tree of its own for the clock gates and puts chains of delay buffers ahead of the register tree's root to match it (`runs/029-memory-clock-gates.rst`).
+Open: the layout and sign-off of release 1.4, the rows of release 1.3 above, and the small-packet rate of the drive ports. The rise of the core_clk skew from 92.0 ps (run 023) to 107.4 ps (run 028) was traced in run 029 to the tree builder's latency balancing: it grows a tree of its own for the clock gates and puts chains of delay buffers ahead of the register tree's root to match it (`runs/029-memory-clock-gates.rst`).
