@@ -110,8 +110,20 @@ Not run on the repaired RTL: the layout to GDS, sign-off and the own checks
 on a layout, and the hand-off views. Run on it: ``make bench-all`` (twelve
 runs pass), ``make unit`` (the ports bench's four known misses at 16- and
 32-byte packets, every other test passes), ``make model`` (14 of 14) and
-``signoff run --only lock,design,bench,coverage,mutants`` (five pass; the
-mutants' survivors are 2, 28, 91, 93 and 97).
+``signoff run --only lock,design,bench,coverage,mutants`` at commit ef999a8
+(five pass; the mutants' survivors are 2, 28, 91, 93 and 97).
+
+Commit 14407fb folded the sending and awaiting of the credited packets of
+``quota_credits`` and ``quota_open`` into two shared tasks. The plain bench
+gave the same logs line for line, but sign-off's line-coverage build of the
+bench then stopped in the first ``resets`` run, after ``usbcut`` began::
+
+    %Error: /work/main/tb/ssb_tb.sv:1219: Null pointer dereferenced
+
+The line reads ``drive_tx[k][0]`` behind a check that the queue is not empty,
+and the same run passes in the plain build. The change was backed out
+(4232c2d), and the coverage check passes again. The cause was not found, so
+a later change to the bench can meet it again.
 
 Survivor 93 is new. It inverts one bit of ``in_cells``' reset value in the
 queue manager (drive 2, bit 0). ``in_cells`` counts only while the drive has
