@@ -102,8 +102,9 @@ repair inserted on its inputs. The ECO's first route met the same spot: its
 eighth pass took 28 minutes on one thread with 89 violations left.
 
 The ECO's first round put in 10 clock-slew buffers and changed 457 cells, and
-its route of 794 nets was in its ninth pass when the run was stopped, so that
-the session could end with its work committed. No sign-off or own check ran on
+its route of 794 nets had 89 violations left after its ninth pass (16,661
+after the first) and was in its tenth when the run was stopped, so that the
+session could end with its work committed. No sign-off or own check ran on
 run 038. The databases up to ``5_3_route.odb`` are kept in the build folder.
 
 Not run on the repaired RTL: the layout to GDS, sign-off and the own checks
