@@ -6,7 +6,13 @@ set block [ord::get_db_block]
 # the cells take about half of the free area of the L, so the density is set
 # a little above that to keep the crossbars compact. timing-driven placement
 # took over 20 minutes at this size and is left to repair.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# the routability mode inflates cells where its own global route runs short,
+# with the adjustments of the global-route stage. without it, the write
+# crossbar's data selection for bank pair 0 packed 100 cells into 5 by 5 um
+# and held half of the detailed route's late violations (run 038).
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_placement -density 0.55 -pad_left 1 -pad_right 1 -routability_driven
 
 # scan chains
 # chains never mix clocks. the SDC names how many chains take the usb_clk
