@@ -164,7 +164,7 @@ A credit event with restore 0 adds its count to the link controller's credits fo
 
 A cell stops being held when the drive out port has read all of its bytes from the buffer, which can be before they leave on ``drvk_out``. The port reads ahead by at most three 16-byte beats and holds one 8-byte word in each of its two output registers, and each of these holds bytes of one cell only. So at most 5 cells of drive k count as free while some of their bytes are still in the port. At any time the drive's unused credits and the packets started on them (16 cells each), together with the cells of its bulk-out packets that have not wholly left ``drvk_out``, exceed the share by at most 5 cells.
 
-After every reset of either domain, the block sends one restore event for each drive, drive 0 first, before any data packet or ERDY event. A data packet that arrives for a drive with no credit outstanding, including one whose first beat is taken on ``usb_in`` before the restore event of its drive is taken on ``usb_out``, is discarded up to its ``tlast`` and counted in ``ERR_NO_CREDIT``. A data packet longer than 1,024 bytes is discarded whole, its cells are returned, and it is counted in ``ERR_OVERSIZE_OUT``. A packet for a drive with no credit is counted in ``ERR_NO_CREDIT`` alone, whatever its length.
+After every reset of either domain, the block sends one restore event for each drive, drive 0 first, before any data packet or ERDY event. A data packet that arrives for a drive with no credit outstanding, including one whose first beat is taken on ``usb_in`` before the restore event of its drive is taken on ``usb_out``, is discarded up to its ``tlast`` and counted in ``ERR_NO_CREDIT``. Such a packet that a USB reset cuts before its ``tlast`` may or may not be counted, depending on whether the core reaches its first beat before the link-down crosses. A data packet longer than 1,024 bytes is discarded whole, its cells are returned, and it is counted in ``ERR_OVERSIZE_OUT``. A packet for a drive with no credit is counted in ``ERR_NO_CREDIT`` alone, whatever its length.
 
 Quotas
 ------
