@@ -131,3 +131,22 @@ queue manager (drive 2, bit 0). ``in_cells`` counts only while the drive has
 a packet admitted and not yet appended, and each admission clears it, so the
 reset value is never read, and no input at the ports tells the mutant from the
 design. It is listed here, and no test is added for it.
+
+ECO round in a new session
+--------------------------
+
+To save the detailed route, the first round's route was tried in a session of
+its own on the first round's repaired database (``5_4_repaired.odb``, 1,776
+signal nets without wires), on 8 threads and then on 12. The router kept the
+existing wires, and its first pass was at 20% with no violation after about
+5 minutes, but it stopped on a pin without access of a flop that the round
+had not touched::
+
+    [ERROR DRT-1231] Pin drive_ports\[2\].u_drive_port.g_fifo\[3\].data\[35\]$_DFF_P_/SE does not have access point
+
+The database gives that pin a preferred access point. A second route in the
+same session, with the wires of the pin's net (``net3121``, 46 pins) removed,
+and a route in a fresh session with that net's wires removed before it began,
+both reached 30% of the first pass with 1,973,422 violations, and both were
+stopped there. The ECO therefore stays in the detailed route's session, and
+a change to it still routes the block again. The trial scripts were not kept.
