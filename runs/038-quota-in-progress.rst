@@ -92,7 +92,7 @@ passes ran on one thread for 20 minutes each, with 65 violations left::
     [INFO DRT-0195] Start 8th guides tiles iteration.
     [INFO DRT-0267] cpu time = 00:19:55, elapsed time = 00:19:52, memory = 11961.79 (MB), peak = 13099.46 (MB)
 
-Of the 121 violations after the fifth pass, 61 lay in one 10 x 10 um square
+Of the 121 violations after the sixth pass, 61 lay in one 10 x 10 um square
 at x = 50 to 60 um and y = 90 to 100 um, which is also the reddest spot of the
 global route's congestion picture. A 5 x 5 um window there (x = 52 to 57 um,
 y = 92 to 97 um) holds 100 cells with 14.1 um2 of cell area: 25 ``AO222x2``

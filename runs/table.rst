@@ -327,3 +327,11 @@ um2 at 6 from run 011 on).
      - 0 (global route)
      - 0 router markers after the detailed route
      - 13,535
+   * - 039 routability-driven placement
+     - ECO round 1 (in its route); no sign-off
+     - +13.1 (detailed route, before the ECO)
+     - 0
+     - -0.8
+     - 0 (global route)
+     - 0 router markers after the detailed route
+     - 13,592

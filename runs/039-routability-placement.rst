@@ -1,0 +1,79 @@
+Run 039: routability-driven placement
+=====================================
+
+Run 038's detailed route spent most of its late passes at one spot, 10 x 10 um
+at x = 50 to 60 um and y = 90 to 100 um, where the write crossbar's data
+selection for bank pair 0 packed 100 cells into 5 x 5 um. Global placement
+ran at a flat density of 0.55 with no congestion estimate, and nothing in the
+flow spread the selection logic once it had been pulled between its five
+sources and the north edge's memories.
+
+Global placement now runs in routability mode, with the global route's layer
+adjustments (0.25 on M2 to M5, 0.10 on M6 and M7) set before it, so that its
+own congestion estimate reserves the same tracks as the route stage
+(e7bb987). The mode stopped after 1,577 iterations with no further gain, kept
+the target density at 0.55 and inflated the cells by 3.1%::
+
+    [INFO GPL-1005] Routability final weighted congestion: 1.1078
+    [INFO GPL-1012] Total routability artificial inflation: 498.69 (+3.14%)
+
+Run 039 is the flow on the repaired RTL with this change alone. It ran in two
+parts in one build folder: ``make kit-check groute`` on commit f0f3968 with the
+change as an uncommitted edit of ``flow/global_place.tcl``, then ``make gds``
+once the checkout's HEAD was moved to e7bb987 without touching the files,
+whose content is the same. Global placement took 5 minutes, against 2.
+
+.. list-table:: Run 038 against run 039 (core_clk, SS for setup, FF for hold)
+   :header-rows: 1
+
+   * - Figure
+     - Run 038
+     - Run 039
+   * - placement: setup / hold (ps)
+     - -0.1 / +9.9
+     - +1.6 / +10.2
+   * - tree and its repair: setup / hold (ps)
+     - +18.3 / +8.0
+     - +22.7 / +1.2
+   * - global route, before repair: setup / hold (ps)
+     - -37.6 / -16.9
+     - -27.8 / -2.8
+   * - gcells at 95% or more of their M2-M5 tracks, two reddest windows of the congestion picture
+     - 195 and 164
+     - 87 and 112
+   * - after the global route's repair: setup / hold (ps), cells
+     - +17.9 / +4.5, 87,838
+     - +16.1 / +3.8, 88,490
+   * - detailed route: violations after the first and sixth passes
+     - 59,432 and 121
+     - 56,881 and 44
+   * - of those after the sixth pass, in the 10 um square
+     - 61
+     - 0
+   * - detailed route: passes, time
+     - 22, 2 h 31 min
+     - 14, 1 h 29 min
+   * - longest single-thread pass
+     - 20 min 19 s
+     - 29 s
+   * - before the ECO: setup / hold (ps)
+     - +9.9 / +0.5
+     - +13.1 / -0.8 (one endpoint)
+
+The window counts are the pixels of ``5_1_grt_congestion.png`` whose colour
+stands for 95% or more of the M2 to M5 tracks taken, in x = 50 to 140 and
+y = 210 to 300 pixels (the selection for bank pair 0) and in x = 230 to 335
+and y = 280 to 345 (south of the east column), with the macros outside both
+windows. Global route had no overflow in either run. The congestion picture
+of run 039 is ``runs/global_route.png``.
+
+The detailed route's first three passes took 22, 26 and 20 minutes on 12
+threads, with a CI run beside them, and its sixth pass ended with 44
+violations, none of them in the square that held 61 in run 038. From the
+seventh pass on every pass took under half a minute, and the route ended with
+no violation. One
+hold endpoint at the fast corner was at -0.8 ps before the ECO.
+
+The ECO's first round put in 7 clock-slew buffers and changed 515 cells, and
+its route of 911 nets began with 13,644 violations after its first pass
+(16,661 in run 038).

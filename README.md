@@ -88,7 +88,7 @@ The installed ASAP7 platform is held to a SHA-256 manifest, `scripts/platform/ki
 
 Release 1.4 repairs the quota check of the drive in ports. The queue manager kept one flag for each drive's packet in progress, set at admission and cleared on any append of that drive. A drive port admits its next packet before the append of the one before, so that append cleared the flag of the packet now in progress, and a quota write that the rule of *Interface*, section *Quotas*, refuses was taken. With legal traffic after it, `usb_in` deadlocked. The flag is now a count of the drive's packets admitted and not yet appended (commit 5def43a). The bench's `quota_open` test, run after `registers`, fails on the RTL before the repair with 15 errors and passes after it, and the twelve runs pass (`runs/038-quota-in-progress.rst`).
 
-The repaired RTL has not yet been laid out to sign-off. Run 038, `make kit-check gds` from a fresh clone of commit fae9823, routed the block with no violation and had started its ECO when it was stopped, and no sign-off ran on it. The figures in the table above therefore come from run 037, whose RTL lacks this repair, and describe release 1.3's layout.
+The repaired RTL has not yet been laid out to sign-off. Run 038, `make kit-check gds` from a fresh clone of commit fae9823, routed the block with no violation in 2 hours 31 minutes, most of its late passes at one crowded spot of the write crossbar, and its ECO's route stalled at the same spot. Global placement now runs in routability mode (commit e7bb987), and run 039 on that placement routed the block with no violation in 1 hour 29 minutes, with none of its late violations at that spot (`runs/039-routability-placement.rst`). No sign-off ran on runs 038 and 039. The figures in the table above therefore come from run 037, whose RTL lacks this repair, and describe release 1.3's layout.
 
 Synthesis now depends on `design.json`'s file list alone, so a change to the bench runs no longer starts the flow again, and the routing stages run on 12 threads in place of 8.
 
