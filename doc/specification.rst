@@ -641,7 +641,7 @@ The skew that remained in run 013 lay in the gated branches: flops behind clock 
 Routing and closure
 ^^^^^^^^^^^^^^^^^^^
 
-Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps a reserve of 0.25 of the tracks on M2 to M5 and 0.10 on M6 and M7, where the straps already take their share as blockages (run 016). The flow's stages after the clock tree are these, each with its own database:
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing keeps a reserve of 0.25 of the tracks on M2 to M5 and 0.10 on M6 and M7, where the straps already take their share as blockages (run 016). Global placement runs in routability mode with the same reserves, at a target density of 0.55. At a flat density alone it packed the write crossbar's data selection for bank pair 0 into 5 by 5 um, and half of the detailed route's late violations and two passes of 20 minutes on one thread lay there (run 038). In routability mode none of them did, and the detailed route took 1 hour 29 minutes against 2 hours 31 (run 039). The flow's stages after the clock tree are these, each with its own database:
 
 .. list-table::
    :header-rows: 1
