@@ -74,6 +74,103 @@ seventh pass on every pass took under half a minute, and the route ended with
 no violation. One
 hold endpoint at the fast corner was at -0.8 ps before the ECO.
 
-The ECO's first round put in 7 clock-slew buffers and changed 515 cells, and
-its route of 911 nets began with 13,644 violations after its first pass
-(16,661 in run 038).
+The ECO's first round put in 7 clock-slew buffers, repaired 163 slew and 101
+capacitance misses (336 buffers on 211 nets) and inserted 166 hold buffers,
+and changed 515 cells. Its route of 911 nets went from 13,644 violations after
+its first pass (16,661 in run 038) to none after 13 passes in 32 minutes, the
+longest pass 11 minutes. One round met both goals::
+
+    figure eco round 1: worst setup slack 12.5 ps, worst hold slack 8.8 ps (goal 8.3)
+
+The threshold-swap stage found nothing to swap, and the final stage and the
+GDS followed. The flow took 37 minutes to the global route and 2 hours 46
+minutes from there to the GDS, 3 hours 23 minutes in all (run 037: 5 hours
+26 minutes).
+
+.. list-table:: Run 039 after the routing stages (core_clk, flow's own timing)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - global route and repair
+     - 88,490
+     - +16.1
+     - +3.8
+     - no overflow
+   * - detailed route
+     - 88,490
+     - +13.1
+     - -0.8
+     - 0 violations after 14 passes
+   * - ECO round 1 and final
+     - 88,999
+     - +12.5
+     - +8.8
+     - 13,660 um2, SLVT 10.8%, 0 violations, 0 antenna violations
+
+Sign-off
+--------
+
+The checkout was then moved to commit 9e92637 without touching the flow's
+files, whose content is the same, and ``make -n signoff`` ran the whole
+sign-off run on the build, because its recipe calls make again and so runs
+under ``-n`` too; the own checks it then calls ran only as a dry run. Sign-off
+was run without ``--record``, so ``runs/signoff.csv`` still holds run 037's
+figures. The own checks ran one at a time beside it on the same build
+(``make NAME CHECK_STAGE=6_final``). Sign-off took 49 minutes::
+
+    electrical fail: capacitance/func/TT  1 pins over; worst _086537_/Y 23.22 fF (at most 23.04)
+    electrical fail: capacitance/func/FF  1 pins over; worst _086537_/Y 23.6 fF (at most 23.04)
+    goals open:      clock_skew_ns        0.11105 (at most 0.0625)
+    verdict: FAIL
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+equivalence, crossings, placement, macros, grid, routing (0 violations, 0
+opens, 0 shorts), power, ir, drc, lvs (0 shorts, 0 opens), parasitics, slack
+(36 of 36), clocks (16 of 16), sdc, constrained, exceptions and record. The
+capacitance misses are one pin, which stays within its limit at the slow
+corner (22.99 fF) and goes over it at the typical and fast corners in both
+modes; they stand in ``signoff/pending``, and their cause was not looked
+into. The skew goal reads 111.1 ps, against 83.1 ps in run 037.
+
+.. list-table:: Sign-off figures, run 037 against run 039
+   :header-rows: 1
+
+   * - Figure
+     - Run 037
+     - Run 039
+   * - setup, slow corner, func (ps)
+     - +14.4
+     - +12.5
+   * - hold, fast corner (ps)
+     - +8.6
+     - +8.8
+   * - core_clk skew, sign-off goal (ps)
+     - 83.1
+     - 111.1
+   * - port skew, core_clk, slow corner (ps)
+     - not read
+     - 59.4 (at most 62.5)
+   * - power, typical corner (mW, estimate)
+     - 35.34
+     - 35.26
+   * - IR drop VDD / VSS (estimate)
+     - 1.59% / 1.00%
+     - 1.18% / 1.02%
+   * - slew, capacitance
+     - within the limits
+     - one pin over the capacitance limit at TT and FF
+
+Own checks that passed on this build: ``scan-check``, ``xcheck``,
+``xcheck-netlist``, ``floorplan-check-placed``, ``floorplan-check``,
+``gds-check``, ``ir-split`` and the bad cases ``scan-selftest``,
+``xcheck-selftest``, ``xcheck-netlist-case``, ``floorplan-check-case``,
+``gds-check-case`` and ``clock-check-case``. Not finished when the session
+ended: ``clock-check``, ``scan-en-check``, ``power-breakdown`` and the cases
+``scan-en-check-case``, ``ir-split-case``, ``power-breakdown-case`` and
+``kit-check-case``. The rows of ``signoff/pending`` for the clock tree's
+insertion, clock cells and hold cells therefore still give run 037's figures.
+The hand-off views were not written from this build.

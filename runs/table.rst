@@ -328,10 +328,10 @@ um2 at 6 from run 011 on).
      - 0 router markers after the detailed route
      - 13,535
    * - 039 routability-driven placement
-     - ECO round 1 (in its route); no sign-off
-     - +13.1 (detailed route, before the ECO)
+     - whole layout; sign-off at 9e92637 on its build, SIGNOFF FAIL (capacitance at one pin, TT and FF; skew goal)
+     - +12.5 (sign-off)
      - 0
-     - -0.8
+     - +8.8
      - 0 (global route)
-     - 0 router markers after the detailed route
-     - 13,592
+     - 0 router markers, 0 deck markers beyond the stock classes
+     - 13,660
