@@ -4,7 +4,7 @@
 
 ![Routed block](runs/routed.png)
 
-The routed block of run 037: the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
+The routed block of run 039 (release 1.4's RTL, not signed off): the 240 x 240 um L-shaped outline with the link controller's notch at the northeast (grey), the bank pairs two on the north edge, two against the east edge and two on the south edge, and the tables and descriptor memories at the inner corner (blue), the supply bumps in red, and the wiring and grid of M2 to M7 beneath them.
 
 ## Targets and results
 
