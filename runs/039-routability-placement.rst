@@ -168,9 +168,12 @@ Own checks that passed on this build: ``scan-check``, ``xcheck``,
 ``xcheck-netlist``, ``floorplan-check-placed``, ``floorplan-check``,
 ``gds-check``, ``ir-split`` and the bad cases ``scan-selftest``,
 ``xcheck-selftest``, ``xcheck-netlist-case``, ``floorplan-check-case``,
-``gds-check-case`` and ``clock-check-case``. Not finished when the session
-ended: ``clock-check``, ``scan-en-check``, ``power-breakdown`` and the cases
+``gds-check-case`` and ``clock-check-case``. ``power-breakdown`` failed on its
+release 1.2 bars as before, with 2,624 clock buffers and inverters (259 gates)
+and 2,252 cells inserted by hold repair, both against at most 1,200, and
+8.22 mW of standard-cell power (estimate) within its 9.0 mW. Not finished
+when the session ended: ``clock-check``, ``scan-en-check`` and the cases
 ``scan-en-check-case``, ``ir-split-case``, ``power-breakdown-case`` and
-``kit-check-case``. The rows of ``signoff/pending`` for the clock tree's
-insertion, clock cells and hold cells therefore still give run 037's figures.
-The hand-off views were not written from this build.
+``kit-check-case``. The row of ``signoff/pending`` for the clock tree's
+insertion therefore still gives run 037's figures. The hand-off views were
+not written from this build.
