@@ -171,9 +171,11 @@ Own checks that passed on this build: ``scan-check``, ``xcheck``,
 ``gds-check-case`` and ``clock-check-case``. ``power-breakdown`` failed on its
 release 1.2 bars as before, with 2,624 clock buffers and inverters (259 gates)
 and 2,252 cells inserted by hold repair, both against at most 1,200, and
-8.22 mW of standard-cell power (estimate) within its 9.0 mW. Not finished
-when the session ended: ``clock-check``, ``scan-en-check`` and the cases
-``scan-en-check-case``, ``ir-split-case``, ``power-breakdown-case`` and
-``kit-check-case``. The row of ``signoff/pending`` for the clock tree's
-insertion therefore still gives run 037's figures. The hand-off views were
-not written from this build.
+8.22 mW of standard-cell power (estimate) within its 9.0 mW.
+``clock-check`` failed on the same two rules as before: core_clk reaches its
+pins at 277.9 to 388.9 ps at the slow corner, a skew of 111.0 ps with the
+memories (87.6 ps at the typical corner, 75.3 ps at the fast), against at
+most 300 and 62.5 ps. Not finished when the session ended: ``scan-en-check``
+and the cases ``scan-en-check-case``, ``ir-split-case``,
+``power-breakdown-case`` and ``kit-check-case``. The hand-off views were not
+written from this build.

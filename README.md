@@ -88,7 +88,7 @@ The installed ASAP7 platform is held to a SHA-256 manifest, `scripts/platform/ki
 
 Release 1.4 repairs the quota check of the drive in ports. The queue manager kept one flag for each drive's packet in progress, set at admission and cleared on any append of that drive. A drive port admits its next packet before the append of the one before, so that append cleared the flag of the packet now in progress, and a quota write that the rule of *Interface*, section *Quotas*, refuses was taken. With legal traffic after it, `usb_in` deadlocked. The flag is now a count of the drive's packets admitted and not yet appended (commit 5def43a). The bench's `quota_open` test, run after `registers`, fails on the RTL before the repair with 15 errors and passes after it, and the twelve runs pass (`runs/038-quota-in-progress.rst`).
 
-The repaired RTL is laid out but not signed off. Run 038, `make kit-check gds` from a fresh clone of commit fae9823, routed the block with no violation in 2 hours 31 minutes, most of its late passes at one crowded spot of the write crossbar, and its ECO's route stalled at the same spot. Global placement now runs in routability mode (commit e7bb987). Run 039, the flow from synthesis to GDS on that placement, routed the block with no violation in 1 hour 29 minutes, with none of its late violations at that spot, and met both ECO goals in one round (`runs/039-routability-placement.rst`). The whole sign-off run on its build at commit 9e92637 gave **SIGNOFF FAIL**. Every slack item passes at every corner in both modes (setup +12.5 ps at the slow corner, hold +8.8 ps at the fast corner, above the 8.3 ps goal), and so do bench, coverage, mutants, gatesim, equivalence, crossings, routing, drc, lvs and ir (1.18% VDD, 1.02% VSS, estimates). `electrical` fails on one pin, `_086537_/Y`, at 23.22 fF at the typical corner and 23.6 fF at the fast corner against its 23.04 fF limit, and `goals` is open on the skew goal at 111.1 ps (83.1 ps in run 037). Both stand in `signoff/pending`. The power breakdown gives 2,624 clock buffers and inverters and 2,252 hold cells, both over their bars as before, and 8.22 mW of standard-cell power (estimate). The own checks of the clock tree and the `scan_en` paths did not finish on run 039, and the hand-off was not written from it, so the table above still gives run 037's figures, whose RTL lacks this repair.
+The repaired RTL is laid out but not signed off. Run 038, `make kit-check gds` from a fresh clone of commit fae9823, routed the block with no violation in 2 hours 31 minutes, most of its late passes at one crowded spot of the write crossbar, and its ECO's route stalled at the same spot. Global placement now runs in routability mode (commit e7bb987). Run 039, the flow from synthesis to GDS on that placement, routed the block with no violation in 1 hour 29 minutes, with none of its late violations at that spot, and met both ECO goals in one round (`runs/039-routability-placement.rst`). The whole sign-off run on its build at commit 9e92637 gave **SIGNOFF FAIL**. Every slack item passes at every corner in both modes (setup +12.5 ps at the slow corner, hold +8.8 ps at the fast corner, above the 8.3 ps goal), and so do bench, coverage, mutants, gatesim, equivalence, crossings, routing, drc, lvs and ir (1.18% VDD, 1.02% VSS, estimates). `electrical` fails on one pin, `_086537_/Y`, at 23.22 fF at the typical corner and 23.6 fF at the fast corner against its 23.04 fF limit, and `goals` is open on the skew goal at 111.1 ps (83.1 ps in run 037). Both stand in `signoff/pending`. The power breakdown gives 2,624 clock buffers and inverters and 2,252 hold cells, both over their bars as before, and 8.22 mW of standard-cell power (estimate). `make clock-check` gives core_clk 277.9 to 388.9 ps at the slow corner (111.0 ps of skew with the memories), over its bars as before. The own check of the `scan_en` paths did not finish on run 039, and the hand-off was not written from it, so the table above still gives run 037's figures, whose RTL lacks this repair.
 
 Synthesis now depends on `design.json`'s file list alone, so a change to the bench runs no longer starts the flow again, and the routing stages run on 12 threads in place of 8.
 
