@@ -175,7 +175,7 @@ and 2,252 cells inserted by hold repair, both against at most 1,200, and
 ``clock-check`` failed on the same two rules as before: core_clk reaches its
 pins at 277.9 to 388.9 ps at the slow corner, a skew of 111.0 ps with the
 memories (87.6 ps at the typical corner, 75.3 ps at the fast), against at
-most 300 and 62.5 ps. Not finished when the session ended: ``scan-en-check``
+most 300 and 62.5 ps. Not finished when the run was stopped: ``scan-en-check``
 and the cases ``scan-en-check-case``, ``ir-split-case``,
 ``power-breakdown-case`` and ``kit-check-case``. The hand-off views were not
 written from this build.
